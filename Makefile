@@ -1,0 +1,34 @@
+# ============================================================================
+# Makefile                     Build, test and sign-off targets
+# ============================================================================
+
+SHELL          := /bin/bash
+export TMPDIR  := /tmp
+SIGNOFF_CONFIG := signoff/prc.toml
+
+.PHONY: all ci signoff-function signoff-early signoff lint
+
+all: place
+
+include tb/tb.mk
+include model/murphi/model.mk
+include flow/flow.mk
+
+# ----------------------------------------------------------------------------
+# Checks run on every landing
+# ----------------------------------------------------------------------------
+
+ci: signoff-function place signoff-early check-floorplan check-floorplan-bad
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+
+signoff-early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/early
+
+# ----------------------------------------------------------------------------
+# Full sign-off, outside CI
+# ----------------------------------------------------------------------------
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/prc

@@ -1,0 +1,857 @@
+.. ============================================================================
+.. plan.rst                     Specification and plan of the page recompressor
+.. ============================================================================
+
+######################################################
+Toccoa-PRC Base-Delta Page Recompressor: Specification
+######################################################
+
+==========
+1. Design
+==========
+
+1.1 Function
+------------
+
+Toccoa-PRC is the base-delta page recompressor of a CXL memory-expansion
+controller. When a host write overflows a compressed page, the channel streams
+the 4 KB page into the block, and the block returns it recompressed for
+write-back. Host writes that reach the page while it is in the block are merged
+into it. The controller carries four instances, one per DDR5 channel.
+
+A page arrives as 128 beats of 256 bits and is held as 64 lines of 64 bytes in
+the page buffer. The first 8 bytes of each line are offered as a candidate base.
+Eight scoring lanes test every line against every candidate for six base-delta
+schemes and store a 3-bit size code for each pair. The selection unit then
+picks four page bases greedily by total size, and the encoder codes each line
+on the best of those bases into a slot of 8 to 64 bytes. The page leaves as a
+header with the bases, the packed slots and a slot map.
+
+1.2 Block summary
+-----------------
+
+The block is flat. It has one clock and one synchronous reset, and it has no
+asynchronous input and no clock crossing. The names below are fixed, because
+the sign-off limits and the flow scripts use them.
+
+==========================  ==================================================
+Item                        Value
+==========================  ==================================================
+level, top module           ``prc`` (``rtl/prc.sv``)
+sign-off configuration      ``signoff/prc.toml`` with ``signoff/prc.limits.toml``
+clock                       ``clk``, rising edge, one domain
+reset                       ``rst_n``, active low, synchronous
+modes                       ``func`` (909 ps), ``shift`` (scan shift, 10 ns)
+technology                  ASAP7, 7.5-track cells, LVT, RVT and SLVT
+macros                      19 kit macros (section 5.2)
+scoring lanes               ``LANES`` = 8
+==========================  ==================================================
+
+The ports, the configuration registers, the page formats and the outcome of
+every concurrent request are specified in *Toccoa-PRC Interface
+Specification* (``doc/interface.rst``).
+
+===========
+2. Targets
+===========
+
+2.1 Timing
+----------
+
+The operating point and the timing margins are listed below. Hold takes no
+aging credit, so the early derates are the same at every corner.
+
+==============================  ==============================================
+Item                            Target
+==============================  ==============================================
+core clock, setup               1.1 GHz (909 ps) at SS, 0.63 V, 100 C, aged
+hold                            checked at FF and at SS
+setup uncertainty               27 ps
+hold uncertainty                10 ps
+late derate at SS               cells 1.134, nets 1.05, macros 1.247
+late derate at TT and FF        cells 1.05, nets 1.05, macros 1.155
+early derate, every corner      cells 0.95, nets 0.95, macros 0.855
+maximum transition              90 ps on data nets, 60 ps on clock nets
+scan shift                      100 MHz (10 ns), in the ``shift`` mode
+==============================  ==============================================
+
+The SS cell derate is the 5% OCV times the 8% aging of the long-life grade
+(1.05 x 1.08). The macros have a typical view only, so they take a further 10%
+at every corner (1.10 x 1.05 x 1.08 = 1.247 at SS), on their setup and hold
+checks too.
+
+2.2 Port budgets
+----------------
+
+Each interface has the share of the 909 ps period shown below, counted from the
+mean clock arrival at the registers. A handshake's return signal takes its
+interface's budget.
+
+=============================================  ==========  ==========
+Ports (``func``)                               Input ps    Output ps
+=============================================  ==========  ==========
+``ing_*``                                      365         365
+``hw_*``                                       320         365
+``egr_*``                                      410         410
+``rst_n``, ``scan_*``                          450         450
+every port in ``shift``                        4,000       4,000
+=============================================  ==========  ==========
+
+Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output is loaded with
+5 fF.
+
+2.3 Physical targets
+--------------------
+
+The physical targets of the block are listed below.
+
+===================  =========================================================
+Item                 Target
+===================  =========================================================
+outline              L shape, notch at the northeast corner of 40% of the
+                     width by 45% of the height, which holds the channel's
+                     DDR5 write-data buffer
+utilization          50% to start, which fixes the outline at RTL freeze
+edges                ingress west, egress south, host writes along both notch
+                     edges in the buffer's pin order
+layers               signals on M1 to M7, power only on M8 and M9
+clock routing        every clock net above the leaf buffers on M6 and M7
+Vt mix               SLVT at most 35% of the cells, LVT unrestricted
+IR drop              static drop at most 2.5% per rail
+macro power for IR   1.5 mW (64x64), 0.7 mW (64x28), 1.2 mW (128x64),
+                     0.5 mW (64x21)
+scan                 full scan, 16 chains, clock gating required
+===================  =========================================================
+
+2.4 Throughput
+--------------
+
+At 8 lanes a page must take at most 1,300 cycles from its first ingress beat to
+its last egress beat, with full-rate ingress, no egress stall and no host
+write. This is 3.47 GB/s a channel at 1.1 GHz. The testbench measures it as the
+figure ``page_cycles``. Section 9.2 derives about 1,160 cycles.
+
+==================
+3. Page processing
+==================
+
+3.1 Phases
+----------
+
+A page passes through the phases below. The cycle counts hold at 8 lanes with
+no host write and no egress stall. C is the number of candidates of the page
+(1 to 64) and P = ceil(C/8) is the number of scoring passes.
+
+=============  ===============================================  ================
+Phase          Work                                             Cycles
+=============  ===============================================  ================
+FILL           128 data beats, half a line a beat, with the     128
+               first segment of each line sent for
+               deduplication
+SCORE          P passes, each streaming lines 0 to 63 through   64P + about 16
+               the lanes into cost macro p
+rescore sweep  only when lines are dirty, P passes over the     P per dirty line
+               dirty lines                                      and pipeline
+SELECT         min(4, C) rounds of 64 cost-row reads            up to 288
+DRAIN          host-write pipeline empties, ``hw_ready`` low    3
+decision       close, or restart with a rescore sweep and       0
+               SELECT again
+ENCODE         lines 0 to 63 coded on the picked bases and      1 + at most 128
+               sent after the header beat
+trailer        six beats from the slot map                      about 64
+=============  ===============================================  ================
+
+A page makes at most two restarts. The next page may fill as soon as the
+encoder has sent the read of line 63, so its FILL overlaps the data and
+trailer of the page before it. A page's ENCODE starts when its window has
+closed, its bases are loaded in lanes 0 to 3, and the egress has sent the
+previous page's last trailer beat.
+
+3.2 Compression format
+----------------------
+
+A scheme is a segment size S (8, 4 or 2 bytes) with a delta size D (1, 2 or 4
+bytes, D < S). A line has n = 64/S segments, and segment i is line bytes S*i to
+S*i+S-1. The base of a candidate for size S is its bytes 0 to S-1. Segment i
+matches when its bytes D to S-1 equal the base's bytes D to S-1, and it is zero
+when its bytes D to S-1 are all zero. A line passes the scheme when every
+segment matches or is zero. This is the high-byte match-or-zero test of
+"Evaluation of Hardware Data Compression in Interprocessor Links of Elbrus
+Processors" (Surchenko, 2022), section 2.2.
+
+The zero-line scheme passes when all 64 bytes of the line are zero, whatever
+the base. Raw always passes. The schemes, their codes and their slot sizes are
+given below. A size code k means a slot of 8(k+1) bytes.
+
+======  ===========  ==========  ===========  ==========  =========
+Code    Scheme       Segments    Mask bytes   Slot bytes  Size code
+======  ===========  ==========  ===========  ==========  =========
+0       raw          none        none         64          7
+1       zero line    none        none         8           0
+2       S8 D1        8           1            16          1
+3       S8 D2        8           1            24          2
+4       S8 D4        8           1            40          4
+5       S4 D1        16          2            24          2
+6       S4 D2        16          2            40          4
+7       S2 D1        32          4            40          4
+======  ===========  ==========  ===========  ==========  =========
+
+The result of a lane for one line and one candidate is the first enabled
+scheme that passes, in the order zero line (1), S8 D1 (2), S8 D2 (3), S4 D1
+(5), S8 D4 (4), S4 D2 (6), S2 D1 (7), raw (0). The order is by slot size, then
+by scheme code. A lane without a candidate gives raw. The ``SCHEME_ENABLE``
+register selects the enabled schemes, and raw is always enabled.
+
+The slot contents are as follows, with every byte not listed at zero.
+
+* Raw: slot bytes 0 to 63 are line bytes 0 to 63.
+* Zero line: 8 zero bytes.
+* Scheme (S, D) with m = n/8 mask bytes: bit i%8 of slot byte i/8 holds
+  match[i], so a segment that both matches and is zero is coded as a match.
+  For i = 0 to n-1 and d = 0 to D-1, slot byte m + D*i + d is line byte
+  S*i + d. Zero padding fills the slot.
+
+To decompress a segment, bytes 0 to D-1 are the stored bytes, and bytes D to
+S-1 are the base's bytes D to S-1 when the mask bit is 1, else zero.
+
+3.3 Candidates
+--------------
+
+The candidates of a page are the distinct first segments (line bytes 0 to 7)
+of its lines, as they arrive on the ingress and before any host write. Each is
+hashed to a 7-bit bucket, the XOR of seg[7k+6:7k] for k = 0 to 8 with seg[63]
+added into bit 0. A 128-bit occupancy vector is cleared at the page's first
+data beat. If the bucket is empty, the segment is written to the candidate
+store at the bucket address, the bucket is marked, and the segment becomes
+candidate C, with map[C] = bucket, after which C increments. If the bucket is
+occupied, by a duplicate or by a collision alike, nothing happens. The store is
+therefore never read during FILL. C is 1 to 64 at the end of FILL, and host
+writes never change a candidate.
+
+3.4 Selection
+-------------
+
+Cost macro p holds candidates 8p to 8p+7, with the size code of line L against
+candidate 8p+k at bits [3k+2:3k] of the word at address L. In the last pass,
+lanes whose candidate index is C or above write code 7. Cost macros beyond pass
+P-1 keep an earlier page's codes, or X after reset, and no total or pick ever
+uses them.
+
+Each SELECT run sets best[L] = 7 for every line and runs rounds r = 0 to
+min(4, C) - 1. In round r the rows of lines 0 to 63 are read in order. For
+r > 0 the row first updates best[L] = min(best[L], code[L][pick[r-1]]). Every
+accumulator c then adds min(best[L], code[L][c]) + 1, which is the slot size
+in 8-byte units if c joined the bases. After line 63, pick[r] is the candidate
+with the lowest total among c < C not picked yet, ties going to the lower
+index. The accumulators clear at the start of each round. The pick count is
+min(4, C), and the header carries the picked candidates in pick order.
+
+3.5 Encoding
+------------
+
+Lines 0 to 63 are coded in order. A line forced raw (dirty at the final close,
+section 4.6) is coded raw with base index 0. Any other line takes the lane
+result of section 3.2 against each base r below the pick count, and raw for the
+other bases. It uses the result with the smallest size code, ties going to the
+lowest r, so raw and zero lines take base index 0. The slot-map entry of each
+line is written to the slot-map macro of the page's bank, which is bit 0 of the
+page's sequence number.
+
+3.6 Egress page
+---------------
+
+The egress page is one header beat with the four bases, the data area with the
+slots of lines 0 to 63 packed in line order, and six trailer beats with the
+slot map and the page status. The bit layout is specified in the interface
+specification. The slot map and the page status are ping-pong by page parity.
+The page tag is latched into its bank at the page's first data beat, the
+restart count at its close, and the data length and raw-line count when the
+encoder finishes, so a trailer always carries its own page's fields.
+
+==============
+4. Host writes
+==============
+
+4.1 Page window
+---------------
+
+The 2-bit ``page_count`` counts the pages opened since reset, modulo 4, and
+increments at each first data beat. The open page has sequence number
+``page_count`` - 1. Its window opens at its first data beat and closes at its
+final close decision (section 4.6). At most one window is open at a time,
+because the next page cannot start before the encoder has read this page.
+
+4.2 Pipeline
+------------
+
+A host write passes the registers below. Edge s is the edge at which it is
+accepted.
+
+=========  ======================  =============================================
+Edge       Register                Action
+=========  ======================  =============================================
+s          P, port register        write accepted, classified every cycle
+s+1        C, check register       class fixed, line state and table looked up
+s+2        W, write register       drives the write ports of the 8 page macros
+s+3        commit                  merged write into all 8 macros under
+                                   ``hw_be``, acknowledge register set
+=========  ======================  =============================================
+
+While the write is in P it is classified as follows.
+
+* ``hw_page`` = ``page_count`` names the next page, which is not open yet. The
+  write waits in P, with ``hw_ready`` low, until that page's first data beat,
+  and is then classified again.
+* ``hw_page`` = ``page_count`` - 1 with the window open: merged.
+* Any other case (an older page, or the open page after its window closed):
+  unmerged. It writes nothing and is acknowledged with ``hw_ack_merged`` = 0.
+
+Without contention, ``hw_ack`` is high in the cycle that starts at edge s+3.
+A wait in P for the next page, or in W for an early-write entry, delays the
+acknowledge. Acknowledges keep acceptance order, one per write.
+
+A commit uses the write port of every page macro at its edge. The ingress does
+not write the page macros at a commit edge, and instead holds its beat for one
+more cycle, so ``ing_ready`` may fall for that cycle.
+
+4.3 Early-write table
+---------------------
+
+A line is filled once the ingress has written its second half (beat 2L+1). The
+early-write table has 4 entries, each a line number with a 64-bit byte mask. At
+the commit of a merged write to a line that is not filled, an entry that holds
+the line ORs in ``hw_be``, or a free entry takes the line with ``hw_be``. When
+all 4 entries hold other lines, the write stays in W until an entry frees.
+When the ingress writes half h of a line that an entry holds, it writes bytes
+32h to 32h+31 under the inverse of the entry's mask, so the host bytes stay.
+The entry frees at the edge that writes the second half. A byte of the page
+therefore ends with the value of the last merged write that enabled it, or the
+ingress value if none did.
+
+4.4 Reads and dirty lines
+-------------------------
+
+``read_seen[L]`` is set at every edge at which a scoring or rescoring pass
+reads line L from the page buffer, which is the edge at which the macros
+sample the address. A merged write committed at edge c marks line L dirty if
+``read_seen[L]`` was set at an edge at or before c. A read at the same edge as
+a write returns the old data, which is why the commit edge itself counts.
+``read_seen`` and the dirty marks clear at the page's first data beat.
+
+4.5 Rescore sweep
+-----------------
+
+After SCORE, and at each restart, one rescore sweep runs when any line is
+dirty. At its first edge the dirty set R is taken, and the dirty marks and
+``read_seen`` of the lines in R are cleared. A commit at that same edge does not
+mark them. For each pass p = 0 to P-1, the lanes are loaded with candidates 8p
+to 8p+7, and the lines of R are read in increasing order, one a cycle, each
+written to cost macro p.
+
+4.6 Drain, decision and restarts
+--------------------------------
+
+At the end of each SELECT run ``hw_ready`` falls and the write pipeline drains
+until P holds nothing mergeable and C and W are empty. The drain takes 3
+cycles, since neither kind of contention can occur after FILL. The decision
+follows.
+
+* No line dirty: the page closes.
+* Lines dirty and fewer than 2 restarts made: the restart count increments, a
+  rescore sweep runs, and SELECT runs again with the window still open.
+* Lines dirty after 2 restarts: the page closes, and the dirty lines are forced
+  raw.
+
+At the close the window shuts, and later writes to the page are unmerged.
+ENCODE reads lines only after the close, so every merged write is in the
+egress page. The restart count (0 to 2) goes to the trailer.
+
+=====================
+5. Micro-architecture
+=====================
+
+5.1 Units
+---------
+
+The data flow between the units is shown below.
+
+.. code-block:: text
+
+   ing_* --> ingress ------------> page buffer -----------> lanes x 8 ---> cost store
+               |                  (8 page macros)            ^    |            |
+               | first segments        ^                     |    |            | cost rows
+               v                       |                     |    |            v
+          candidate unit --------------|---------------------+    |        selection
+                                       |  candidates and bases    |            |
+                                       |                          v            | picks
+   hw_* ---> host write ---------------+                       encoder <-------+
+                        masked writes                             |
+                                                                  v
+                                              egr_* <-------- egress (slot-map banks)
+
+The units and their instances are listed below. Each is one RTL module, and
+the flow finds the instances by these names.
+
+======================  ======================  ================================
+Instance                Module                  Job
+======================  ======================  ================================
+``u_reset``             ``prc_reset``           reset register tree
+``u_ingress``           ``prc_ingress``         beat count, half-line writes,
+                                                configuration packets
+``u_host_write``        ``prc_host_write``      P, C and W registers, early-write
+                                                table, acknowledge
+``u_page_buffer``       ``prc_page_buffer``     8 page macros, line register,
+                                                lane-side register
+``u_candidate``         ``prc_candidate``       hash, occupancy, candidate store,
+                                                candidate map
+``g_lane[k].u_lane``    ``prc_lane``            match-or-zero test of one line
+                                                against one candidate
+``u_cost_store``        ``prc_cost_store``      8 cost macros, one 24-bit row a
+                                                cycle
+``u_select``            ``prc_select``          64 accumulators, greedy picks
+``u_encoder``           ``prc_encoder``         slot choice, slot assembly, beat
+                                                packing
+``u_egress``            ``prc_egress``          header, data, trailer, slot-map
+                                                banks and page status
+``u_control``           ``prc_control``         page phases, line states, dirty
+                                                marks, restarts
+======================  ======================  ================================
+
+5.2 Memories
+------------
+
+All 19 macros are ASAP7 kit macros, each behind one wrapper. The 8 page macros
+have separate read and write clocks, so there are 27 macro clock pins.
+
+====================  =====  =====================  ==============  ==========================
+Use                   Count  Kit macro              Size um         Wrapper and instance
+====================  =====  =====================  ==============  ==========================
+page buffer,          8      ``fakeregfile_64x64``  8.36 x 28.0     ``prc_page_ram``,
+segment k of                 (1R1W, bit mask)                       ``g_segment[k].u_ram``
+every line
+candidate store,      1      ``fakeram7_128x64``    16.72 x 21.6    ``prc_candidate_ram``,
+128 buckets                                                         ``u_candidate.u_ram``
+cost store,           8      ``fakeram7_64x28``     14.63 x 6.0     ``prc_cost_ram``,
+8 candidates a row                                                  ``g_cost[p].u_ram``
+slot map, by page     2      ``fakeram7_64x21``     5.51 x 11.2     ``prc_slot_map_ram``,
+parity                                                              ``g_bank[b].u_ram``
+====================  =====  =====================  ==============  ==========================
+
+The kit ships no simulation model for some of these macros, and others with
+ports that differ from their LEF, so the project writes its own models
+(``sim/macros``). A ``fakeregfile_64x64`` read registers ``rdata_out`` at
+``rclk`` when ``ren_in`` is high and holds it otherwise. A write updates the
+bits whose ``wmask_in`` bit is 1 at ``wclk`` when ``wen_in`` is high. A read and
+a write of one address at one edge return the old data. A ``fakeram7`` macro,
+at ``clk`` with ``ce_in`` high, writes the whole word when ``we_in`` is high and
+otherwise reads into ``rd_out``, which holds its value at other times. The
+contents start as X in four-state simulation and random in Verilator, and
+nothing relies on them. Bits 27 to 24 of each cost word are written as zero.
+
+The Liberty of these macros is a typical view only. Every timing and power
+figure that passes through a macro is therefore an estimate.
+
+5.3 Pipelines and long paths
+----------------------------
+
+A page-buffer read has its address sampled by the macros at edge e. The line
+register beside the macros loads at e+1, the lane-side register at e+2, the
+lane results at e+3, and the cost macro write (SCORE) happens at e+4. A
+SELECT row read at edge a loads the row register in the selection unit at a+1,
+the merge with best[L] and the last pick at a+2, and the min-and-accumulate at
+a+3. The encoder takes the results of lanes 0 to 3 into a choice register,
+assembles the slot, and places it with a 2-stage shifter of 8-byte words into
+the data beats.
+
+Every macro output is registered before it travels. The long paths are
+pipelined as below, and section 9.3 gives the time left in each stage.
+
+===================================  ===========================================
+Path                                 Pipeline
+===================================  ===========================================
+512-bit line to 8 lanes, across      macro, line register beside the macros,
+the elbow                            lane-side register (a whole cycle for the
+                                     crossing), lane result register
+192-bit cost row to 64               macro, row register at the selection unit,
+accumulators                         merge with best[L] and the last pick, then
+                                     the one-cycle min-and-accumulate loop
+                                     (3-bit min, 10-bit add)
+argmin over 64 accumulators          3 register stages of 4-to-1 compare and
+                                     select (64, 16, 4, 1)
+host write to acknowledge            P at the notch pins, C, W, commit and
+                                     acknowledge register
+encoder retest and packing           lane result register, choice register,
+                                     slot assembly, 2-stage word shifter, egress
+                                     register
+===================================  ===========================================
+
+=========================
+6. Clock, reset and test
+=========================
+
+6.1 Clock tree
+--------------
+
+The clock enters on the west edge. A trunk on M6 and M7 runs from the pin to
+16 tap buffers near the register clusters, which drive the leaf buffers. Every clock net above the
+leaf buffers is routed on M6 and M7 only. The 27 macro clock pins are leaves
+of the register tree, not of a tree of their own, so that macros and registers
+see the same latency. Clock slew is at most 60 ps at every pin.
+
+6.2 Clock gates
+---------------
+
+Clock gates are instances of ``prc_clock_gate`` in the RTL, each wrapping one
+``ICGx1_ASAP7_75t_L`` with ``scan_en`` on its test enable (SE). They gate the
+lane candidate registers, the selection accumulators, the host-write port
+register, the line registers and the encoder base registers. Yosys's
+``clockgate`` pass was not used, because it ties the test enable low, which
+would stop scan shift through the gated registers. The gates sit below the
+leaf buffers, so their output nets are leaf nets.
+
+6.3 Reset
+---------
+
+``rst_n`` is registered at the pin and passes one more register stage, the
+reset tree, whose outputs reach the units as the active-high ``rst``. With
+``rst_n`` sampled low at edges e to f-1 and high from edge f on, the state is
+in reset at edges e+2 to f+1. Every valid and ready output is low from edge e+2
+until set again, and ``ing_ready`` and ``hw_ready`` are high at the earliest in
+the cycle that starts at edge f+2. Control state takes a reset value, and
+datapath registers have none. Reset aborts the page in flight. The interface
+specification gives what is lost in each phase.
+
+6.4 Scan
+--------
+
+Scan is full. Synthesis maps the registers to plain flops that have a scan
+twin, and a script swaps each for its ``SDFHx*`` twin at the floorplan stage.
+The kit's scan flops have no asynchronous reset and only a QN output, which the
+synchronous reset of the design allows. A second script stitches 16 chains
+of at most about 450 flops by placement after global placement. The RTL
+declares ``scan_in`` and ``scan_out`` (tied 0) for the stitching. The
+``shift`` mode runs at 100 MHz with ``scan_en`` high, which also opens every
+clock gate through its test enable. In ``func``, ``scan_en`` is held at 0.
+
+============
+7. Floorplan
+============
+
+7.1 Outline
+-----------
+
+The core is an L of about 150 x 150 um with a notch of 0.40W x 0.45H (60 x
+67.5 um) at the northeast corner. The notch holds the channel's write-data
+buffer and holds no cells, rows, pins or wires of this block. The inner corner
+is at (0.6W, 0.55H), that is (90, 82.5) um from the southwest corner. Section
+9.1 derives the size, which is fixed at RTL freeze from the synthesized area.
+
+7.2 Regions
+-----------
+
+The regions follow the data flow. Places are given as fractions of the width W
+and the height H from the southwest corner.
+
+==========================================  ===================================
+Region                                      Place
+==========================================  ===================================
+clock and reset pins                        west edge
+ingress pins and registers                  west edge, 0.1H to 0.9H
+host-write pins and port register           notch west edge for bytes 0 to 31,
+                                            notch south edge for bytes 32 to 63
+page macros                                 two 2 x 2 blocks at the inner
+                                            corner, segments 0 to 3 in the
+                                            north leg against the notch west
+                                            edge, 4 to 7 in the east leg against
+                                            the notch south edge
+lanes                                       body, southwest of the inner corner
+candidate unit and store                    between the ingress and the lanes
+cost macros                                 two columns of 4 between the lanes
+                                            and the selection unit
+selection                                   east leg, south of the page macros
+encoder, egress registers, slot-map macros  south band, along the egress pins
+scan pins                                   north edge
+==========================================  ===================================
+
+7.3 Pins
+--------
+
+The block has 1,141 signal pins: 261 on the west edge (ingress, clock and
+reset), 588 along the notch, 259 on the south edge and 33 on the north edge.
+Pins are on M4 and M6 on vertical edges and on M5 and M7 on horizontal edges.
+The host-write pins follow the buffer's pin order, which the project keeps in
+``flow/hw_pin_order.txt``. Each page-macro block sits next to its own
+host-write bytes, so the write data does not cross the corner.
+
+7.4 Macros
+----------
+
+Macros are placed by script, which finds them by instance name. Every kit macro
+has its pins on M4 along its west edge, so each macro is placed in orientation
+R0 or MY with its pin edge facing the logic it serves. A channel of at least
+6 um is kept in front of every pin edge. The page macros form two 2 x 2 blocks
+at the inner corner, and the cost macros form two columns of 4 between the
+lanes and the selection unit. The candidate macro stands between the ingress
+and the lanes, and the two slot-map macros stand in the south band beside the
+egress registers. Section 9.4 checks the fit.
+
+7.5 Routing layers
+------------------
+
+Signals use M1 to M7, with M2 the lowest routing layer in the flow. M6 and M7
+also carry the clock trunk and the long buses across the elbow, which is why
+their power straps are narrow and wide apart. M8 and M9 carry power only.
+
+=============
+8. Power grid
+=============
+
+The grid has rails on M1 and M2, straps on M5, narrow straps on M6 and M7 at a
+wide pitch, and a mesh on M8 and M9 that carries the current. The M5 straps
+that cross the macros join their M4 supply pins. Each rail is fed at points on
+its M9 straps at a 50 um pitch, as a bump array over the block would feed it.
+No grid wire enters the notch.
+
+The static drop must stay within 2.5% per rail. With the macro powers of
+section 2.3 the macros draw 19.8 mW, of which 12.0 mW is in the page macros,
+5.6 mW in the cost macros, 1.2 mW in the candidate macro and 1.0 mW in the
+slot-map macros. The 12.0 mW of the page macros sit at the inner corner, where the notch cuts the mesh on two
+sides, so the mesh around the corner must be kept whole.
+
+==============
+9. Derivations
+==============
+
+9.1 Outline
+-----------
+
+The core area follows from the planned cell count, the macro area and the 50%
+utilization. The macro areas are listed below.
+
+==========================  ==================  ============
+Macro                       Count x size um     Area um2
+==========================  ==================  ============
+``fakeregfile_64x64``       8 x 8.36 x 28.0     1,872.6
+``fakeram7_128x64``         1 x 16.72 x 21.6    361.2
+``fakeram7_64x28``          8 x 14.63 x 6.0     702.2
+``fakeram7_64x21``          2 x 5.51 x 11.2     123.4
+total                                           3,059.5
+==========================  ==================  ============
+
+The average standard-cell area is assumed to be 0.12 um2. The assumption
+takes about 7,000 scan flops at 0.36 um2 (``SDFHx1``) and about 44,000 other
+cells near 0.08 um2 (between ``NAND2xp5`` and ``XOR2xp5``).
+
+* cell area: 51,000 x 0.12 = 6,120 um2
+* cells and macros: 6,120 + 3,060 = 9,180 um2
+* core at 50% utilization: 9,180 / 0.50 = 18,360 um2
+* L-shape area factor: 1 - 0.40 x 0.45 = 0.82
+* bounding square: 18,360 / 0.82 = 22,390 um2, so W = H = 149.6 um, rounded to
+  150 um, which gives 0.82 x 150 x 150 = 18,450 um2
+
+The cell term is replaced by the synthesized cell area at RTL freeze (to be
+completed from the first synthesis), and the outline is fixed then.
+
+9.2 Cycle budget
+----------------
+
+The worst page at 8 lanes has 64 candidates, 4 picks and all lines raw. Its
+cycles from the first ingress beat to the last egress beat are counted below.
+
+=====================================  ========================================
+Step                                   Cycles
+=====================================  ========================================
+FILL, 64 lines of 2 beats              128
+SCORE, 8 passes of 64 lines            512 + about 16 of pipeline
+SELECT, 4 rounds                       4 x (64 + about 8) = 288
+drain and base load                    about 12
+header                                 1
+data, 4,096 bytes of 32 a beat         at most 128
+trailer, 64 slot-map reads             about 64 + a few
+total                                  about 1,160
+=====================================  ========================================
+
+This leaves about 140 cycles (11%) against the 1,300-cycle target. At 4 lanes
+SCORE alone would take 1,024 cycles, which is why ``LANES`` is 8.
+
+9.3 Timing budget
+-----------------
+
+The stage budgets at SS, aged, use the costs below. The flop figures are
+estimates from the SS Liberty of ``SDFHx1_ASAP7_75t_L`` at 40 to 60 ps of
+clock slew and about 6 fF of load, and the first timing report replaces them.
+
+==============================  ==========================================
+Cost                            ps
+==============================  ==========================================
+period                          909
+setup uncertainty               27
+macro read                      218 x 1.247 = 272
+macro input setup               50 x 1.247 = 62
+flop clock to output            about 95 x 1.134 = 108
+flop setup                      about 25
+==============================  ==========================================
+
+From these costs, the time left for logic and wire in each kind of stage is
+as follows.
+
+* register to register: 909 - 27 - 108 - 25 = 749 ps
+* macro to register: 909 - 27 - 272 - 25 = 585 ps
+* register to macro: 909 - 27 - 108 - 62 = 712 ps
+
+The long paths then have the margins below.
+
+==========================================  ======  =============================
+Stage                                       Left    Work in the stage
+==========================================  ======  =============================
+page macro to line register                 585 ps  wire beside the macros
+line register to lane-side register         749 ps  512 buffered wires across
+                                                    the elbow
+lane-side register to lane results          749 ps  8-way fanout, 56-bit compare
+                                                    and zero test, scheme
+                                                    priority
+lane result to cost macro                   712 ps  wire to the cost columns
+cost macro to row register                  585 ps  wire to the selection unit
+row register to merge register              749 ps  64-to-1 choice of the last
+                                                    pick's code, 3-bit min
+min-and-accumulate loop                     749 ps  3-bit min, 10-bit add, 64
+                                                    accumulators
+argmin stage                                749 ps  two levels of 10-bit compare
+                                                    and select
+W register to page macro write ports        712 ps  1,080 write pins of 8 macros
+encoder shifter stage                       749 ps  one of two word-shift levels
+==========================================  ======  =============================
+
+The port paths have the time below left for wire and logic between the pin and
+the first or last register.
+
+* ``ing_*`` inputs: 909 - 365 - 27 - 25 = 492 ps
+* ``hw_*`` inputs: 909 - 320 - 27 - 25 = 537 ps
+* ``egr_ready``: 909 - 410 - 27 - 25 = 447 ps, within which it reaches the
+  hold logic of the 258 egress output bits
+* ``rst_n``: 909 - 450 - 27 - 25 = 407 ps
+* ``ing_ready``, ``hw_ready``, ``hw_ack``, ``hw_ack_merged``:
+  909 - 365 - 27 - 108 = 409 ps
+* ``egr_*`` outputs: 909 - 410 - 27 - 108 = 364 ps
+
+9.4 Macro fit
+-------------
+
+The notch west edge is 67.5 um long and the east leg is 82.5 um tall. A 2 x 2
+page-macro block with a 6 um channel takes 2 x 8.36 + 6 = 22.7 um by
+2 x 28.0 + 6 = 62.0 um, so it fits against the notch west edge with 5.5 um to
+spare. The same block in the 60 x 82.5 um east leg leaves 20.5 um below it
+and 37.3 um beside it for the selection unit. Four page macros in one column
+would need 4 x 28.0 + 3 x 6 = 130 um. A
+column of 4 cost macros takes 4 x 6.0 + 3 x 6 = 42 um, and two columns take
+2 x 14.63 + 6 = 35.3 um of width. One column of 8 would need 90 um and would
+not fit the east leg.
+
+9.5 Hold at the macro inputs
+----------------------------
+
+The macros have 1,555 data and control inputs (142 on each page macro, 73 on
+the candidate macro, 36 on each cost macro and 29 on each slot-map macro). Each
+has 50 ps of hold in the Liberty, and with the 10 ps hold uncertainty every
+path into a macro must take about 60 ps at FF. Most of them need hold buffers,
+and the size estimate carries 2,000 for them.
+
+=================
+10. Size estimate
+=================
+
+The estimate by unit at 8 lanes is given below. It is an estimate, and the
+synthesis counts will replace it. If the first synthesis is far from it, the
+planned size is corrected, never padded or cut. The specification's sign-off
+limits carry 100,000 cells, twice the planned size.
+
+====================================  ==========  =========================================
+Unit                                  Estimate    Synthesis
+====================================  ==========  =========================================
+8 lanes                               21,000      to be completed from the first synthesis
+encoder and packer                    7,000       to be completed from the first synthesis
+selection                             7,000       to be completed from the first synthesis
+ingress, host write, page-buffer      7,000       to be completed from the first synthesis
+control, line registers
+candidate unit                        3,000       to be completed from the first synthesis
+egress, slot map, control             3,000       to be completed from the first synthesis
+clock gates, reset tree               1,000       to be completed from the first synthesis
+hold buffers on macro inputs          2,000       counted after routing
+total                                 51,000      to be completed from the first synthesis
+====================================  ==========  =========================================
+
+The flop count, and with it the chain length of section 6.4, is also to be
+completed from the first synthesis.
+
+================
+11. Verification
+================
+
+11.1 Reference model and testbench
+----------------------------------
+
+The reference model (SystemVerilog, ``model/``) compresses and decompresses a
+page by this specification. The self-checking testbench (``tb/``) is written
+from this specification and the interface specification by an engineer other
+than the RTL's author. Without host writes it checks every egress page bit for
+bit against the model. With host writes it checks that the page decompresses
+to the final content, and when no line was forced raw, it also checks the page
+bit for bit against the model applied to the final content with the candidates
+as they arrived. Every run ends with ``BENCH PASS`` or fails. Its runs are
+listed below.
+
+=====================  =======================================================
+Run                    Content
+=====================  =======================================================
+``+test=workload``     sustained pages at full rate with no stall and no host
+                       write, which prints ``FIGURE page_cycles N`` and gives
+                       the activity for power
+``+test=hostwrite``    writes in every phase, aligned with reads and with the
+                       end of SELECT, to closed, older and next pages, to 1, 4
+                       and 5 unfilled lines
+``+test=restart``      writes that cause one and two restarts and forced raw
+                       lines
+``+test=patterns``     zero, incompressible, duplicate and colliding lines,
+                       every scheme, pages with C = 1 to 4 after C = 64
+``+test=config``       configuration packets within and between pages, scheme
+                       masks, tags, egress stalls over the trailer
+``+test=reset``        reset in each phase, an access in the first cycle after
+                       it, and the first page after reset
+=====================  =======================================================
+
+11.2 Model of host writes
+-------------------------
+
+A Murphi model of host writes against the page phases runs with ``make
+model`` (rumur), outside CI. It holds a 2-line page, two pages in sequence, the
+write pipeline cycle by cycle with its early-write table, the dirty marks and
+the restart limit of 2. It checks that every accepted write is acknowledged
+once and in order, that every merged write reaches the egress page, that
+restarts stay bounded and that nothing deadlocks. It carries the data of a
+line as the identity of the last write to it, and it leaves out the byte
+enables, the compression and the costs, taking SELECT as a phase of fixed
+length. Each counterexample it finds becomes a testbench case.
+
+11.3 Sign-off and own checks
+----------------------------
+
+Sign-off is the installed ``signoff`` command with ``signoff/prc.toml``. CI
+runs ``signoff run --only lock,design,bench``, the early check on the placed
+database, and the flow through global placement, and ``make signoff`` runs the
+whole flow and the command outside CI. The project's own scripts cover what
+the command does not measure, as listed below.
+
+====================================  ==========================================
+Own check                             Target
+====================================  ==========================================
+scan shift simulation                 a pattern shifts through every chain
+four-state reset simulation (Icarus)  no control output unknown after reset
+Vt mix                                SLVT at most 35% of the cells
+aging derates in the constraints      cells 1.134 and macros 1.247 at SS
+clock-trunk wire length by layer      all trunk wire on M6 and M7
+floorplan and scan targets (CI)       utilization, keep-outs, pin sides, macro
+                                      orientation, chains, routing layers
+====================================  ==========================================
+
+Each own check is shown to fail once on a bad input kept under
+``tests/cases/``. A check that cannot run fails.
