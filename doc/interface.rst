@@ -286,10 +286,15 @@ opened)
 (N-2) or (N-3) mod 4          any               unmerged
 ============================  ================  ==============================
 
-``hw_page`` must name the next page, the last page opened, or one of the two
-pages before it. Because the numbers are modulo 4, a write that names a page
-two ahead is taken as an older page, and one three ahead as the last page
-opened.
+``hw_page`` must name the next page, the last page opened, or the page before
+that one, where N counts the pages opened before the edge that accepts the
+write. The numbers are modulo 4, so a write for a page two or more before the
+last page opened can alias. Accepted at the edge that opens a page, such a
+write is classified after that edge and is taken as a write to the next page,
+which holds ``hw_ready`` low for a whole page and then merges it into the wrong
+page. The channel must therefore never issue a write for a page older than the
+one before the last page it has sent. The protocol model shows the alias when
+this bound is broken (case ``prc_host_write_page_alias`` of ``make model-bad``).
 
 7.3 Acknowledge
 ---------------
