@@ -1,0 +1,63 @@
+# ============================================================================
+# prc.toml                     Sign-off configuration of the page recompressor
+# ============================================================================
+
+include  = "signoff/prc.limits.toml"
+design   = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/prc/base/1_2_yosys.v"
+odb   = "build/flow/results/asap7/prc/base/6_final.odb"
+gds   = "build/flow/results/asap7/prc/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/prc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/prc_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# The kit ships no model for fakeram7_128x64 and fakeram7_64x28, and models
+# with other ports for the rest, so each macro takes the project's own.
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["sim/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["sim/macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "fakeram7_64x28"
+model = ["sim/macros/fakeram7_64x28.sv"]
+
+[[macro]]
+name  = "fakeram7_64x21"
+model = ["sim/macros/fakeram7_64x21.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped after the floorplan and the 16 chains are stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"

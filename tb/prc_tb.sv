@@ -1,0 +1,1184 @@
+// ============================================================================
+// prc_tb.sv                     Self-checking testbench of the recompressor
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module prc_tb;
+
+  import prc_model_pkg::*;
+  import prc_tb_pkg::*;
+
+  // ==========================================================================
+  // Clock, reset and ports
+  // ==========================================================================
+
+  real period_ns = 0.909;
+  bit  clk       = 1'b0;
+  bit  rst_n     = 1'b0;
+
+  logic         ing_valid = 1'b0;
+  logic         ing_ready;
+  logic [255:0] ing_data  = '0;
+  logic         ing_cfg   = 1'b0;
+  logic         hw_valid  = 1'b0;
+  logic         hw_ready;
+  logic [1:0]   hw_page   = '0;
+  logic [5:0]   hw_line   = '0;
+  logic [511:0] hw_data   = '0;
+  logic [63:0]  hw_be     = '0;
+  logic         hw_ack;
+  logic         hw_ack_merged;
+  logic         egr_valid;
+  logic         egr_ready = 1'b0;
+  logic [255:0] egr_data;
+  logic         egr_last;
+  logic         scan_en   = 1'b0;
+  logic [15:0]  scan_in   = '0;
+  logic [15:0]  scan_out;
+
+  prc dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .ing_valid     (ing_valid),
+    .ing_ready     (ing_ready),
+    .ing_data      (ing_data),
+    .ing_cfg       (ing_cfg),
+    .hw_valid      (hw_valid),
+    .hw_ready      (hw_ready),
+    .hw_page       (hw_page),
+    .hw_line       (hw_line),
+    .hw_data       (hw_data),
+    .hw_be         (hw_be),
+    .hw_ack        (hw_ack),
+    .hw_ack_merged (hw_ack_merged),
+    .egr_valid     (egr_valid),
+    .egr_ready     (egr_ready),
+    .egr_data      (egr_data),
+    .egr_last      (egr_last),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // ==========================================================================
+  // Bench records
+  // ==========================================================================
+
+  class page_record;
+    int          page_number;
+    page_t       ingress;
+    bit [7:0]    enable;
+    bit [15:0]   tag;
+    int          beats;
+    int          first_edge;
+    int          last_edge    = -1;
+    int          header_edge  = -1;
+    int          fill_edge [64];
+    int          table_lines [$];
+    line_t       write_data [$];
+    bit [63:0]   write_be [$];
+    int          write_line [$];
+    bit          expected_ready;
+    beat_t       expected [$];
+  endclass
+
+  class write_record;
+    int          id;
+    int          page;
+    int          line;
+    line_t       data;
+    bit [63:0]   be;
+    int          accept_edge;
+    int          expect_merged;
+    bit          waiting;
+    bit          excused;
+    page_record  target;
+    int          earliest_ack;
+    int          ack_edge     = -1;
+  endclass
+
+  typedef struct {
+    bit          cfg;
+    beat_t       data;
+    int          gap;
+  } ingress_item_t;
+
+  typedef struct {
+    int          page;
+    int          line;
+    line_t       data;
+    bit [63:0]   be;
+  } write_item_t;
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  string       test_name = "workload";
+  int          seed      = 1;
+  int          errors    = 0;
+  int          cycle     = 0;
+  int          max_cycles = 400000;
+  bit          trace      = 1'b0;
+
+  // Reset tracking: rst_n sampled low at edges reset_low .. reset_high-1.
+  bit          rst_sampled_low = 1'b1;
+  int          reset_low       = 1;
+  int          reset_high      = -1;
+  int          resets_done     = 0;
+  bit          outputs_valid   = 1'b0;
+
+  // Mirror of the page page_number and configuration
+  int          page_count      = 0;
+  int          beat_index      = 0;
+  int          fills_done      = 0;
+  page_record  open_page;
+  page_record  expected_pages [$];
+  page_record  page_by_sequence [4];
+  bit [7:0]    pending_enable  = 8'hff;
+  bit [15:0]   pending_tag     = 16'h0000;
+
+  // Host writes in flight
+  write_record outstanding [$];
+  write_record waiting_writes [$];
+  write_record all_writes [$];
+  int          writes_accepted = 0;
+  int          acks_merged     = 0;
+  int          acks_unmerged   = 0;
+  int          acks_checked_latency = 0;
+  int          last_ack_id     = -1;
+  int          drain_writes    = 0;
+  bit          prev_hw_ready   = 1'b0;
+  int          prev_accept_edge = -10;
+
+  // Egress
+  beat_t       egress_beats [$];
+  bit          prev_egr_stalled = 1'b0;
+  beat_t       prev_egr_data;
+  bit          prev_egr_last;
+  int          pages_checked   = 0;
+  int          pages_exact     = 0;
+  int          restart_pages [3] = '{0, 0, 0};
+  int          forced_raw_lines = 0;
+  int          worst_page_cycles = 0;
+  int          last_page_restarts = 0;
+  int          last_page_header_delay = 0;
+  int          last_activity   = 0;
+  int          ing_ready_rise  = -1;
+  int          hw_ready_rise   = -1;
+
+  // Drivers
+  ingress_item_t ingress_queue [$];
+  write_item_t   write_queue [$];
+  bit          ingress_fired   = 1'b0;
+  bit          write_fired     = 1'b0;
+  bit          ingress_busy    = 1'b0;
+  bit          write_busy      = 1'b0;
+  int          ingress_gap     = 0;
+  int          ingress_gap_max = 0;
+  int          egress_ready_pct = 100;
+  int          trailer_stall   = 0;
+  int          trailer_stalled = 0;
+  bit          write_stream    = 1'b0;
+  int          write_stream_page = 0;
+  int          write_stream_pct = 100;
+  bit          write_stream_zero = 1'b0;
+
+  // ==========================================================================
+  // Reporting
+  // ==========================================================================
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 20) $display("BENCH FAIL: cycle %0d: %s", cycle, message);
+    if (errors == 20) $display("BENCH FAIL: further failures not printed");
+  endfunction
+
+  // ==========================================================================
+  // Page bookkeeping
+  // ==========================================================================
+
+  function automatic void final_content(page_record record, ref page_t content);
+    content = record.ingress;
+    foreach (record.write_line[w])
+      for (int b = 0; b < 64; b++)
+        if (record.write_be[w][b]) content[record.write_line[w]][8*b +: 8] = record.write_data[w][8*b +: 8];
+  endfunction
+
+  function automatic void expect_clean_page(page_record record);
+    page_t ingress;
+    if (record.expected_ready) return;
+    ingress = record.ingress;
+    compress_page(ingress, ingress, record.enable, record.tag, 0, '0, record.expected);
+    record.expected_ready = 1'b1;
+  endfunction
+
+  function automatic string first_difference(const ref beat_t seen [$], const ref beat_t expected [$]);
+    if (seen.size() != expected.size()) return $sformatf("%0d beats, expected %0d", seen.size(), expected.size());
+    foreach (seen[k])
+      if (seen[k] != expected[k])
+        return $sformatf("beat %0d of %0d\n    seen     %064h\n    expected %064h", k, seen.size(), seen[k], expected[k]);
+    return "";
+  endfunction
+
+  function automatic void check_page(page_record record);
+    page_t content;
+    page_t ingress;
+    page_t lines;
+    beat_t expected [$];
+    string fault;
+    int    restarts;
+    int    cycles;
+    int    forced_lines;
+
+    if (record.beats != 128) begin
+      fail($sformatf("page %0d left the egress after %0d data beats in", record.page_number, record.beats));
+      return;
+    end
+    fault = check_layout(egress_beats, record.tag);
+    if (fault != "") begin
+      fail($sformatf("page %0d trailer: %s", record.page_number, fault));
+      return;
+    end
+    restarts = egress_beats[egress_beats.size() - 1][127:112];
+    ingress  = record.ingress;
+    final_content(record, content);
+
+    if (record.write_line.size() == 0) begin
+      expect_clean_page(record);
+      fault = first_difference(egress_beats, record.expected);
+      if (fault != "") fail($sformatf("page %0d differs from the model: %s", record.page_number, fault));
+      else pages_exact++;
+    end else begin
+      fault = decompress_page(egress_beats, lines);
+      for (int l = 0; l < LINES && fault == ""; l++)
+        if (lines[l] != content[l])
+          fault = $sformatf("line %0d\n    seen     %0128h\n    expected %0128h", l, lines[l], content[l]);
+      if (fault != "") fail($sformatf("page %0d decompressed: %s", record.page_number, fault));
+      fault = check_encoding(egress_beats, content, ingress, record.enable, restarts == 2, forced_lines);
+      if (fault != "") fail($sformatf("page %0d encoding: %s", record.page_number, fault));
+
+      // Below two restarts every dirty line was rescored, so the costs and
+      // the picks describe the final content.
+      if (restarts < 2) begin
+        compress_page(ingress, content, record.enable, record.tag, restarts, '0, expected);
+        fault = first_difference(egress_beats, expected);
+        if (fault != "") fail($sformatf("page %0d with %0d merged writes, %0d restarts, differs from the model: %s",
+                                        record.page_number, record.write_line.size(), restarts, fault));
+        else pages_exact++;
+      end else begin
+        forced_raw_lines += forced_lines;
+      end
+    end
+
+    if (restarts <= 2) restart_pages[restarts]++;
+    cycles = cycle - record.first_edge + 1;
+    if (cycles > worst_page_cycles) worst_page_cycles = cycles;
+    last_page_restarts     = restarts;
+    last_page_header_delay = record.header_edge - record.last_edge;
+    pages_checked++;
+    if (trace) $display("cycle %0d: page %0d checked, %0d beats, %0d restarts, %0d cycles", cycle, record.page_number,
+                        egress_beats.size(), restarts, cycles);
+  endfunction
+
+  // Null checks are kept apart from field reads because Verilator does not
+  // short-circuit && on class handles.
+  function automatic bit is_open(page_record record);
+    if (record == null) return 1'b0;
+    return record == open_page && record.header_edge < 0;
+  endfunction
+
+  function automatic bit in_fill(page_record record);
+    if (record == null) return 1'b0;
+    return record.last_edge < 0;
+  endfunction
+
+  function automatic bit in_trailer();
+    if (trailer_stall == 0 || expected_pages.size() == 0) return 1'b0;
+    if (!expected_pages[0].expected_ready) return 1'b0;
+    return egress_beats.size() >= expected_pages[0].expected.size() - 6;
+  endfunction
+
+  // ==========================================================================
+  // Host-write classification
+  // ==========================================================================
+
+  // Lines that may hold an early-write entry at edge commit: written while
+  // not yet filled, with the fill not surely written by then.
+  localparam int FILL_MARGIN = 8;
+
+  function automatic bit maybe_unfilled(page_record record, int line, int commit);
+    return record.fill_edge[line] < 0 || record.fill_edge[line] + FILL_MARGIN > commit;
+  endfunction
+
+  function automatic void accept_write();
+    write_record write;
+    int          next_page;
+    int          open_sequence;
+    write             = new();
+    write.id          = writes_accepted++;
+    write.page        = hw_page;
+    write.line        = hw_line;
+    write.data        = hw_data;
+    write.be          = hw_be;
+    write.accept_edge = cycle;
+    write.earliest_ack = cycle + 4;
+    write.expect_merged = -1;
+    next_page     = page_count % 4;
+    open_sequence = (page_count + 3) % 4;
+
+    if (hw_page == next_page) begin
+      write.expect_merged = 1;
+      write.waiting       = 1'b1;
+      waiting_writes.push_back(write);
+    end else if (page_count > 0 && hw_page == open_sequence && open_page != null) begin
+      if (open_page.header_edge >= 0) write.expect_merged = 0;
+      else if (open_page.last_edge < 0 || open_page.last_edge == cycle) write.expect_merged = 1;
+      write.target = open_page;
+    end else begin
+      write.expect_merged = 0;
+    end
+
+    // Early-write table
+    if (write.expect_merged == 1 && !write.waiting && in_fill(write.target)) begin
+      int busy [$];
+      int commit;
+      commit = cycle + 3;
+      foreach (write.target.table_lines[k])
+        if (maybe_unfilled(write.target, write.target.table_lines[k], commit)) begin
+          bit seen;
+          seen = 1'b0;
+          foreach (busy[j]) if (busy[j] == write.target.table_lines[k]) seen = 1'b1;
+          if (!seen) busy.push_back(write.target.table_lines[k]);
+        end
+      if (maybe_unfilled(write.target, write.line, commit)) begin
+        bit held;
+        held = 1'b0;
+        foreach (busy[j]) if (busy[j] == write.line) held = 1'b1;
+        if (!held && busy.size() >= 4) write.excused = 1'b1;
+        write.target.table_lines.push_back(write.line);
+      end
+    end
+
+    if (write.waiting) write.excused = 1'b1;
+    foreach (outstanding[k]) if (outstanding[k].excused) write.excused = 1'b1;
+    outstanding.push_back(write);
+    all_writes.push_back(write);
+  endfunction
+
+  function automatic void take_ack();
+    write_record write;
+    if (outstanding.size() == 0) begin
+      fail("hw_ack with no write in flight");
+      return;
+    end
+    write = outstanding.pop_front();
+    if (trace) $display("cycle %0d: write %0d (page %0d line %0d, accepted %0d) acknowledged, merged %0d, bytes 0 to 7 %016h enables %016h",
+                        cycle, write.id, write.page, write.line, write.accept_edge, hw_ack_merged, write.data[63:0], write.be);
+    write.ack_edge = cycle;
+    foreach (waiting_writes[k]) if (waiting_writes[k] == write) begin
+      fail($sformatf("write %0d to page %0d acknowledged before that page opened", write.id, write.page));
+      waiting_writes.delete(k);
+      break;
+    end
+    if (write.expect_merged >= 0 && hw_ack_merged !== write.expect_merged[0])
+      fail($sformatf("write %0d (page %0d line %0d, accepted at %0d) acknowledged merged=%0d, expected %0d",
+                     write.id, write.page, write.line, write.accept_edge, hw_ack_merged, write.expect_merged));
+    if (!write.excused) begin
+      acks_checked_latency++;
+      if (cycle != write.accept_edge + 4)
+        fail($sformatf("write %0d accepted at edge %0d acknowledged in the cycle from edge %0d, expected %0d",
+                       write.id, write.accept_edge, cycle - 1, write.accept_edge + 3));
+    end else if (cycle < write.earliest_ack) begin
+      fail($sformatf("write %0d acknowledged %0d cycles after acceptance", write.id, cycle - write.accept_edge - 1));
+    end
+
+    if (hw_ack_merged) begin
+      page_record record;
+      acks_merged++;
+      record = page_by_sequence[write.page];
+      if (!is_open(record))
+        fail($sformatf("write %0d merged into page %0d, which is not open", write.id, write.page));
+      else begin
+        record.write_line.push_back(write.line);
+        record.write_data.push_back(write.data);
+        record.write_be.push_back(write.be);
+      end
+    end else begin
+      acks_unmerged++;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Reset of the bench mirror
+  // ==========================================================================
+
+  function automatic void abort_state();
+    page_count       = 0;
+    beat_index       = 0;
+    open_page        = null;
+    expected_pages.delete();
+    for (int p = 0; p < 4; p++) page_by_sequence[p] = null;
+    pending_enable   = 8'hff;
+    pending_tag      = 16'h0000;
+    outstanding.delete();
+    waiting_writes.delete();
+    egress_beats.delete();
+    prev_egr_stalled = 1'b0;
+  endfunction
+
+  // ==========================================================================
+  // Monitor
+  // ==========================================================================
+
+  always @(posedge clk) begin
+    bit in_quiet;
+    bit ready_quiet;
+    cycle++;
+
+    // Reset edges
+    if (!rst_n && !rst_sampled_low) begin
+      reset_low  = cycle;
+      reset_high = -1;
+    end
+    if (rst_n && rst_sampled_low) reset_high = cycle;
+    rst_sampled_low = !rst_n;
+    in_quiet    = cycle >= reset_low + 3 && (reset_high < 0 || cycle <= reset_high + 2);
+    ready_quiet = in_quiet;
+    if (cycle == reset_low + 3) outputs_valid = 1'b1;
+
+    if (outputs_valid) begin
+      if ($isunknown({ing_ready, hw_ready, egr_valid, hw_ack})) fail("ready or valid output unknown");
+      if (hw_ack === 1'b1 && $isunknown(hw_ack_merged)) fail("hw_ack_merged unknown with hw_ack");
+      if (egr_valid === 1'b1 && $isunknown({egr_last, egr_data})) fail("egress data unknown with egr_valid");
+    end
+
+    if (in_quiet) begin
+      if (ing_ready) fail($sformatf("ing_ready high in reset (rst_n low at edges %0d to %0d)", reset_low, reset_high - 1));
+      if (hw_ready)  fail("hw_ready high in reset");
+      if (egr_valid) fail("egr_valid high in reset");
+      if (hw_ack)    fail("hw_ack high in reset");
+    end
+
+    if (reset_high > 0 && cycle > reset_high) begin
+      if (ing_ready && ing_ready_rise < 0) ing_ready_rise = cycle;
+      if (hw_ready && hw_ready_rise < 0)   hw_ready_rise  = cycle;
+    end
+
+    // Egress hold under back-pressure
+    if (prev_egr_stalled) begin
+      if (!egr_valid) fail("egr_valid dropped before the transfer");
+      else if (egr_data != prev_egr_data || egr_last != prev_egr_last) fail("egress beat changed before the transfer");
+    end
+    prev_egr_stalled = egr_valid && !egr_ready;
+    prev_egr_data    = egr_data;
+    prev_egr_last    = egr_last;
+
+    // A write taken in the last cycle before hw_ready falls after FILL
+    if (prev_hw_ready && !hw_ready && prev_accept_edge == cycle - 1 && is_open(open_page) && !in_fill(open_page))
+      drain_writes++;
+    prev_hw_ready = hw_ready;
+
+
+    if (hw_ready && waiting_writes.size() > 0) begin
+      if (waiting_writes[0].accept_edge < cycle)
+        fail($sformatf("hw_ready high while write %0d waits for page %0d", waiting_writes[0].id, waiting_writes[0].page));
+    end
+
+    // Ingress
+    ingress_fired = ing_valid && ing_ready;
+    if (ingress_fired) begin
+      last_activity = cycle;
+      if (ing_cfg) begin
+        case (ing_data[7:0])
+          8'h00:   pending_enable = ing_data[39:32];
+          8'h01:   pending_tag    = ing_data[47:32];
+          default: ;
+        endcase
+      end else begin
+        int line;
+        if (beat_index == 0) begin
+          page_record record;
+          record            = new();
+          record.page_number   = page_count;
+          record.enable     = pending_enable;
+          record.tag        = pending_tag;
+          record.first_edge = cycle;
+          for (int l = 0; l < 64; l++) record.fill_edge[l] = -1;
+          page_by_sequence[page_count % 4] = record;
+          open_page = record;
+          expected_pages.push_back(record);
+          page_count++;
+          if (trace) $display("cycle %0d: page %0d opened, first segment %016h", cycle, record.page_number, ing_data[63:0]);
+          foreach (waiting_writes[k]) begin
+            waiting_writes[k].target = record;
+            record.table_lines.push_back(waiting_writes[k].line);
+          end
+          waiting_writes.delete();
+        end
+        line = beat_index / 2;
+        if (beat_index % 2 == 0) open_page.ingress[line][255:0] = ing_data;
+        else begin
+          open_page.ingress[line][511:256] = ing_data;
+          open_page.fill_edge[line] = cycle;
+        end
+        beat_index++;
+        open_page.beats = beat_index;
+        if (beat_index == 128) begin
+          open_page.last_edge = cycle;
+          beat_index = 0;
+          fills_done++;
+        end
+      end
+    end
+
+    // Host-write acceptance. P classifies the write in the next cycle, so it
+    // sees page_count as moved by a first beat taken at this edge.
+    write_fired = hw_valid && hw_ready;
+    if (write_fired) begin
+      accept_write();
+      last_activity    = cycle;
+      prev_accept_edge = cycle;
+    end
+
+    // Acknowledges
+    if (hw_ack) begin
+      take_ack();
+      last_activity = cycle;
+    end
+
+    // Egress
+    if (egr_valid && egress_beats.size() == 0 && expected_pages.size() > 0) begin
+      if (expected_pages[0].header_edge < 0) begin
+        expected_pages[0].header_edge = cycle;
+        if (expected_pages[0].write_line.size() == 0) expect_clean_page(expected_pages[0]);
+      end
+    end
+    if (egr_valid && egr_ready) begin
+      last_activity = cycle;
+      egress_beats.push_back(egr_data);
+      if (egr_last) begin
+        if (expected_pages.size() == 0) fail("egress page with no page sent");
+        else check_page(expected_pages.pop_front());
+        egress_beats.delete();
+      end else if (egress_beats.size() > 1 + 128 + 6) begin
+        fail("egress page longer than 135 beats without egr_last");
+        egress_beats.delete();
+      end
+    end
+
+    // State is reset at edge reset_low + 2; what was taken up to here is lost.
+    if (cycle == reset_low + 2) abort_state();
+
+    if (cycle >= max_cycles) begin
+      fail("watchdog: cycle limit reached");
+      finish_run();
+    end
+    if (cycle - last_activity > 20000) begin
+      fail("watchdog: no transfer for 20000 cycles");
+      finish_run();
+    end
+  end
+
+  // ==========================================================================
+  // Drivers
+  // ==========================================================================
+
+  always @(negedge clk) begin
+    if (ingress_fired) begin
+      ingress_busy  = 1'b0;
+      ing_valid     = 1'b0;
+      ingress_fired = 1'b0;
+    end
+    if (!ingress_busy && ingress_queue.size() > 0) begin
+      if (ingress_gap < ingress_queue[0].gap) ingress_gap++;
+      else begin
+        ingress_item_t item;
+        item         = ingress_queue.pop_front();
+        ing_valid    = 1'b1;
+        ing_cfg      = item.cfg;
+        ing_data     = item.data;
+        ingress_busy = 1'b1;
+        ingress_gap  = 0;
+      end
+    end
+
+    if (write_fired) begin
+      write_busy  = 1'b0;
+      hw_valid    = 1'b0;
+      write_fired = 1'b0;
+    end
+    if (!write_busy && write_queue.size() == 0 && write_stream && $urandom_range(99) < write_stream_pct) begin
+      if (write_stream_zero && $urandom_range(1) == 0)
+        write_queue.push_back('{write_stream_page % 4, $urandom_range(63), '0, '1});
+      else
+        write_queue.push_back('{write_stream_page % 4, $urandom_range(63), random_line(), random_be()});
+    end
+    if (!write_busy && write_queue.size() > 0) begin
+      write_item_t item;
+      item       = write_queue.pop_front();
+      hw_valid   = 1'b1;
+      hw_page    = item.page[1:0];
+      hw_line    = item.line[5:0];
+      hw_data    = item.data;
+      hw_be      = item.be;
+      write_busy = 1'b1;
+    end
+
+    egr_ready = $urandom_range(99) < egress_ready_pct;
+    if (in_trailer()) begin
+      if (trailer_stalled < trailer_stall) begin
+        egr_ready = 1'b0;
+        trailer_stalled++;
+      end
+    end else begin
+      trailer_stalled = 0;
+    end
+  end
+
+  function automatic bit [63:0] random_be();
+    case ($urandom_range(3))
+      0:       return '1;
+      1:       return {$urandom(), $urandom()};
+      2:       return 64'hffff_ffff << (8 * $urandom_range(4));
+      default: return 64'h1 << $urandom_range(63);
+    endcase
+  endfunction
+
+  // ==========================================================================
+  // Stimulus helpers
+  // ==========================================================================
+
+  task automatic step(int count = 1);
+    repeat (count) begin
+      @(posedge clk);
+      #(period_ns / 4.0);
+    end
+  endtask
+
+  function automatic void send_page(const ref page_t page);
+    for (int k = 0; k < 128; k++) begin
+      ingress_item_t item;
+      item.cfg  = 1'b0;
+      item.data = (k % 2 == 0) ? page[k/2][255:0] : page[k/2][511:256];
+      item.gap  = (ingress_gap_max > 0) ? $urandom_range(ingress_gap_max) : 0;
+      ingress_queue.push_back(item);
+    end
+  endfunction
+
+  function automatic void send_config(int number, int value);
+    ingress_item_t item;
+    item.cfg          = 1'b1;
+    item.data         = {$urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom()};
+    item.data[7:0]    = number[7:0];
+    item.data[63:32]  = value;
+    item.gap          = 0;
+    ingress_queue.push_back(item);
+  endfunction
+
+  function automatic void send_write(int page, int line, line_t data, bit [63:0] be);
+    write_queue.push_back('{page, line, data, be});
+  endfunction
+
+  function automatic bit idle();
+    return ingress_queue.size() == 0 && !ingress_busy && beat_index == 0 && expected_pages.size() == 0
+           && outstanding.size() == 0 && write_queue.size() == 0 && !write_busy;
+  endfunction
+
+  task automatic wait_idle();
+    while (!idle()) step();
+  endtask
+
+  task automatic wait_beats(int count);
+    int start;
+    start = fills_done;
+    while (fills_done == start && beat_index < count) step();
+  endtask
+
+  task automatic wait_fill();
+    int start;
+    start = fills_done;
+    while (fills_done == start) step();
+  endtask
+
+  task automatic wait_header();
+    page_record record;
+    record = open_page;
+    while (record.header_edge < 0) step();
+  endtask
+
+  task automatic wait_pages(int count);
+    while (pages_checked < count) step();
+  endtask
+
+  // Holds rst_n low for the given number of edges while traffic stays on
+  // the ports, then offers a page and a host write in the first cycle after
+  // the release. A beat or write taken up to edge reset_low + 2 is lost, so
+  // after a pulse shorter than three edges the new traffic waits for that
+  // edge.
+  task automatic pulse_reset(int low_edges, const ref page_t page, input int write_page);
+    int released;
+    rst_n = 1'b0;
+    step(low_edges);
+    rst_n = 1'b1;
+    while (cycle < reset_low + 2) step();
+    ingress_queue.delete();
+    write_queue.delete();
+    write_stream = 1'b0;
+    send_page(page);
+    send_write(write_page, 3, random_line(), random_be());
+    ingress_busy   = 1'b0;
+    write_busy     = 1'b0;
+    ing_valid      = 1'b0;
+    hw_valid       = 1'b0;
+    ing_ready_rise = -1;
+    hw_ready_rise  = -1;
+    resets_done++;
+    step();
+    released = reset_high;
+    while ((ing_ready_rise < 0 || hw_ready_rise < 0) && cycle < released + 40) step();
+    if (ing_ready_rise < 0 || hw_ready_rise < 0) fail("ready did not rise within 40 cycles of reset");
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  page_t page;
+
+  task automatic run_workload();
+    for (int p = 0; p < 8; p++) begin
+      case (p)
+        1:       full_candidate_page(page);
+        5:       random_page(page);
+        6:       duplicate_page(page);
+        default: realistic_page(p % 4, page);
+      endcase
+      send_page(page);
+    end
+    wait_idle();
+    if (pages_checked != 8) fail("workload pages missing");
+    $display("FIGURE page_cycles %0d", worst_page_cycles);
+  endtask
+
+  task automatic run_patterns();
+    int model_errors;
+    model_errors = model_self_test();
+    if (model_errors != 0) fail($sformatf("model self-test: %0d failures", model_errors));
+
+    // First page after reset, then few candidates after 64
+    zero_page(page);
+    send_page(page);
+    for (int c = 1; c <= 4; c++) begin
+      full_candidate_page(page);
+      send_page(page);
+      counted_page(c, page);
+      send_page(page);
+    end
+    random_page(page);
+    send_page(page);
+    duplicate_page(page);
+    send_page(page);
+    collision_page(page);
+    send_page(page);
+    for (int s = 0; s < 3; s++) begin
+      scheme_page(page);
+      send_page(page);
+    end
+    wait_idle();
+
+    // Reset with stale costs of 64 candidates in the cost store
+    full_candidate_page(page);
+    send_page(page);
+    wait_idle();
+    counted_page(2, page);
+    pulse_reset(2, page, 0);
+    counted_page(1, page);
+    send_page(page);
+    wait_idle();
+    if (pages_checked != 18) fail($sformatf("%0d pages checked, 18 sent", pages_checked));
+  endtask
+
+  task automatic run_config();
+    bit [7:0] masks [12] = '{8'h00, 8'h01, 8'h02, 8'h04, 8'h08, 8'h10, 8'h20, 8'h40, 8'h80, 8'hfe, 8'h5a, 8'hff};
+    foreach (masks[m]) begin
+      send_config(0, ($urandom() & 32'hffff_ff00) | masks[m]);
+      send_config(1, $urandom());
+      send_config(2 + $urandom_range(200), $urandom());
+      scheme_page(page);
+      send_page(page);
+    end
+    wait_idle();
+
+    // Packets inside FILL apply to the next page
+    for (int p = 0; p < 4; p++) begin
+      realistic_page(p, page);
+      send_page(page);
+      wait_beats(40 + 20 * p);
+      send_config(1, 16'h1000 + p);
+      send_config(0, (p % 2 == 0) ? 8'h0f : 8'hf3);
+    end
+    wait_idle();
+
+    // Tag changes between pages while the trailer stalls
+    trailer_stall = 300;
+    for (int p = 0; p < 5; p++) begin
+      send_config(1, 16'ha000 + p);
+      send_config(0, (p == 2) ? 8'h00 : 8'hff);
+      if (p % 2 == 0) random_page(page);
+      else scheme_page(page);
+      send_page(page);
+    end
+    wait_idle();
+    trailer_stall = 0;
+    if (pages_checked != 21) fail($sformatf("%0d pages checked, 21 sent", pages_checked));
+  endtask
+
+  task automatic run_backpressure();
+    egress_ready_pct = 40;
+    ingress_gap_max  = 2;
+    for (int p = 0; p < 10; p++) begin
+      if (p == 4) egress_ready_pct = 10;
+      if (p == 7) egress_ready_pct = 80;
+      case (p % 5)
+        0:       full_candidate_page(page);
+        1:       random_page(page);
+        2:       zero_page(page);
+        3:       scheme_page(page);
+        default: realistic_page(p % 4, page);
+      endcase
+      send_page(page);
+    end
+    wait_idle();
+    if (pages_checked != 10) fail("back-pressure pages missing");
+  endtask
+
+  // Early writes to lines not yet filled
+  task automatic run_fill_writes();
+    write_record fifth;
+    int          first_free;
+    egress_ready_pct = 100;
+
+    // One unfilled line, partial enables
+    realistic_page(0, page);
+    send_page(page);
+    wait_beats(1);
+    send_write(page_count - 1, 40, random_line(), 64'h00ff_00ff_f0f0_0f0f);
+    wait_beats(60);
+    send_write(page_count - 1, 40, random_line(), 64'h0000_ffff_0000_ffff);
+    wait_idle();
+
+    // Four unfilled lines, one written twice; then a half-filled line
+    realistic_page(1, page);
+    send_page(page);
+    wait_beats(2);
+    send_write(page_count - 1, 50, random_line(), '1);
+    send_write(page_count - 1, 51, random_line(), 64'hffff_ffff_0000_0000);
+    send_write(page_count - 1, 52, random_line(), 64'h0000_0000_ffff_ffff);
+    send_write(page_count - 1, 53, random_line(), 64'h8000_0000_0000_0001);
+    send_write(page_count - 1, 50, random_line(), 64'h0f0f_0f0f_0f0f_0f0f);
+    wait_beats(33);
+    send_write(page_count - 1, 16, random_line(), 64'hffff_0000_0000_ffff);
+    send_write(page_count - 1, 2, random_line(), '1);
+    wait_idle();
+
+    // Five unfilled lines: the fifth waits for the first entry to free
+    full_candidate_page(page);
+    send_page(page);
+    wait_beats(1);
+    for (int l = 56; l < 60; l++) send_write(page_count - 1, l, random_line(), random_be());
+    send_write(page_count - 1, 62, random_line(), '1);
+    send_write(page_count - 1, 0, random_line(), 64'h1);
+    wait_idle();
+    fifth = null;
+    foreach (all_writes[k]) if (all_writes[k].line == 62 && all_writes[k].target == open_page) fifth = all_writes[k];
+    first_free = open_page.fill_edge[56];
+    if (fifth == null) fail("fifth unfilled-line write not seen");
+    else if (fifth.ack_edge < first_free + 2)
+      fail($sformatf("fifth unfilled line acknowledged at edge %0d, before line 56 filled (edge %0d)", fifth.ack_edge, first_free));
+
+    // Full and partial writes spread over FILL
+    for (int p = 0; p < 3; p++) begin
+      scheme_page(page);
+      send_page(page);
+      for (int w = 0; w < 12; w++) begin
+        wait_beats(8 * w + 4);
+        send_write(page_count - 1, $urandom_range(63), random_line(), random_be());
+      end
+      wait_idle();
+    end
+    if (pages_checked != 6) fail("early-write pages missing");
+    if (acks_merged < 40) fail($sformatf("only %0d merged writes", acks_merged));
+  endtask
+
+  // Writes in SCORE, SELECT, after the close, to older pages and to the next
+  // page before its first beat
+  task automatic run_phase_writes();
+    int offsets [6] = '{3, 40, 200, 420, 560, 700};
+    foreach (offsets[k]) begin
+      int page_number;
+      full_candidate_page(page);
+      send_page(page);
+      wait_fill();
+      page_number = page_count - 1;
+      step(offsets[k]);
+      send_write(page_number, $urandom_range(63), random_line(), random_be());
+      send_write(page_number + 2, $urandom_range(63), random_line(), random_be());
+      send_write(page_number + 3, $urandom_range(63), random_line(), random_be());
+      wait_header();
+      send_write(page_number, 5, random_line(), '1);
+      send_write(page_number + 1, 7, random_line(), random_be());
+      send_write(page_number + 1, 8, random_line(), '1);
+      step(5);
+      counted_page(3, page);
+      send_page(page);
+      wait_idle();
+    end
+
+    // Next page named while the ingress is held between pages
+    for (int p = 0; p < 3; p++) begin
+      int page_number;
+      realistic_page(p, page);
+      send_page(page);
+      wait_fill();
+      page_number = page_count - 1;
+      send_write(page_number + 1, 5, random_line(), random_be());
+      send_write(page_number, 6, random_line(), random_be());
+      step(100);
+      realistic_page(p + 1, page);
+      send_page(page);
+      wait_idle();
+    end
+    if (pages_checked != 18) fail($sformatf("%0d pages checked, 18 sent", pages_checked));
+    if (acks_unmerged < 20) fail("too few unmerged writes");
+  endtask
+
+  // Writes through SCORE and SELECT: restarts, forced raw lines and writes
+  // taken in the last cycle before a SELECT run ends
+  task automatic run_restarts();
+    for (int p = 0; p < 4; p++) begin
+      if (p < 2) full_candidate_page(page);
+      else scheme_page(page);
+      send_page(page);
+      wait_fill();
+      write_stream_page = page_count - 1;
+      write_stream_pct  = (p % 2 == 0) ? 100 : 30;
+      write_stream_zero = 1'b1;
+      write_stream      = 1'b1;
+      wait_header();
+      write_stream      = 1'b0;
+      write_stream_zero = 1'b0;
+      wait_idle();
+    end
+
+    // Single writes over SELECT for one restart
+    for (int d = 0; d < 8; d++) begin
+      int page_number;
+      counted_page(5 + d, page);
+      send_page(page);
+      wait_fill();
+      page_number = page_count - 1;
+      step(200 + 25 * d);
+      send_write(page_number, 20 + d, random_line(), random_be());
+      wait_idle();
+    end
+    if (restart_pages[2] < 2) fail("fewer than two pages with two restarts");
+    if (restart_pages[1] < 1) fail("no page with one restart");
+    if (drain_writes < 4) fail($sformatf("%0d writes taken in the last cycle before a drain", drain_writes));
+    if (forced_raw_lines == 0) fail("no line was forced raw");
+  endtask
+
+  // A write to line 20 of a two-candidate page whose pick order depends on
+  // that line, swept across the first scoring read of the line
+  task automatic run_dirty_sweep();
+    int delays [$];
+    int changes;
+    for (int d = 1; d <= 48; d++) begin
+      page_t changed;
+      line_t data;
+      int    page_number;
+      two_group_page(32, 64'h0102_0304_0506_0700, 64'hf0e0_d0c0_b0a0_9000, page);
+      two_group_page(20, 64'h0102_0304_0506_0700, 64'hf0e0_d0c0_b0a0_9000, changed);
+      data = changed[20];
+      send_page(page);
+      wait_fill();
+      page_number = page_count - 1;
+      step(d - 1);
+      send_write(page_number, 20, data, '1);
+      wait_idle();
+      if (last_page_restarts != 0) fail($sformatf("sweep %0d: %0d restarts", d, last_page_restarts));
+      delays.push_back(last_page_header_delay);
+    end
+    // Writes committed before the first read of line 20 leave the page
+    // clean; later ones add a rescore sweep, so the header comes later. The
+    // sweep must cross that point once.
+    changes = 0;
+    for (int k = 1; k < delays.size(); k++) if (delays[k] != delays[k-1]) changes++;
+    $display("header delay after the last beat, by write offset: %p", delays);
+    if (changes != 1) fail($sformatf("header delay changed %0d times over the sweep, expected once", changes));
+  endtask
+
+  task automatic run_reset();
+    int page_number;
+
+    // FILL, with a write in flight
+    full_candidate_page(page);
+    send_page(page);
+    wait_beats(50);
+    send_write(page_count - 1, 2, random_line(), '1);
+    step();
+    counted_page(3, page);
+    pulse_reset(3, page, 0);
+    wait_idle();
+
+    // SCORE, SELECT
+    for (int k = 0; k < 2; k++) begin
+      full_candidate_page(page);
+      send_page(page);
+      wait_fill();
+      step(k == 0 ? 40 : 650);
+      zero_page(page);
+      pulse_reset(k == 0 ? 3 : 1, page, 3);
+      wait_idle();
+    end
+
+    // Drain after a SELECT run
+    full_candidate_page(page);
+    send_page(page);
+    wait_fill();
+    write_stream_page = page_count - 1;
+    write_stream_pct  = 100;
+    write_stream      = 1'b1;
+    while (hw_ready) step();
+    step();
+    realistic_page(2, page);
+    pulse_reset(3, page, 0);
+    wait_idle();
+
+    // Egress data, then trailer under a stall
+    for (int k = 0; k < 2; k++) begin
+      trailer_stall = (k == 1) ? 400 : 0;
+      scheme_page(page);
+      send_page(page);
+      wait_fill();
+      wait_header();
+      step(k == 0 ? 10 : 60);
+      random_page(page);
+      pulse_reset(k == 0 ? 4 : 1, page, 0);
+      trailer_stall = 0;
+      wait_idle();
+    end
+
+    // Write waiting for the next page
+    realistic_page(0, page);
+    send_page(page);
+    wait_fill();
+    send_write(page_count, 9, random_line(), '1);
+    step(30);
+    duplicate_page(page);
+    pulse_reset(3, page, 1);
+    step(20);
+    counted_page(2, page);
+    send_page(page);
+    wait_idle();
+
+    // Idle
+    step(20);
+    collision_page(page);
+    pulse_reset(5, page, 0);
+    wait_idle();
+    if (resets_done != 8) fail("resets missing");
+    if (pages_checked != 9) fail($sformatf("%0d pages checked after resets, 9 expected", pages_checked));
+  endtask
+
+  task automatic run_random();
+    int extra;
+    egress_ready_pct = 70;
+    ingress_gap_max  = 1;
+    for (int p = 0; p < 16; p++) begin
+      int page_number;
+      case ($urandom_range(6))
+        0:       full_candidate_page(page);
+        1:       random_page(page);
+        2:       duplicate_page(page);
+        3:       collision_page(page);
+        4:       scheme_page(page);
+        5:       counted_page(1 + $urandom_range(7), page);
+        default: realistic_page($urandom_range(3), page);
+      endcase
+      if ($urandom_range(2) == 0) send_config(0, $urandom());
+      if ($urandom_range(1) == 0) send_config(1, $urandom());
+      send_page(page);
+      page_number = page_count;
+      for (int w = 0; w < 8; w++) begin
+        step($urandom_range(150));
+        send_write(page_number + $urandom_range(3) - 1, $urandom_range(63), random_line(), random_be());
+      end
+    end
+
+    // A write may still name a page that was never sent
+    extra = 0;
+    while (!idle()) begin
+      if (waiting_writes.size() > 0 && ingress_queue.size() == 0 && !ingress_busy && beat_index == 0) begin
+        zero_page(page);
+        send_page(page);
+        extra++;
+      end
+      step();
+    end
+    if (pages_checked != 16 + extra) fail("random pages missing");
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  task automatic finish_run();
+    $display("pages %0d (exact %0d), restarts 0/1/2: %0d/%0d/%0d, forced raw lines %0d, writes %0d (merged %0d, unmerged %0d, latency checked %0d), drain writes %0d, worst page %0d cycles",
+             pages_checked, pages_exact, restart_pages[0], restart_pages[1], restart_pages[2], forced_raw_lines,
+             writes_accepted, acks_merged, acks_unmerged, acks_checked_latency, drain_writes, worst_page_cycles);
+    if (errors == 0 && pages_checked > 0) $display("BENCH PASS");
+    else begin
+      $display("BENCH FAIL: %0d failures", errors);
+      $fatal(1, "test %s failed", test_name);
+    end
+    $finish;
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
+    void'($urandom(seed));
+    $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+
+    rst_n = 1'b0;
+    step(4);
+    rst_n = 1'b1;
+    step(3);
+
+    case (test_name)
+      "workload":     run_workload();
+      "patterns":     run_patterns();
+      "config":       run_config();
+      "backpressure": run_backpressure();
+      "fill_writes":  run_fill_writes();
+      "phase_writes": run_phase_writes();
+      "restarts":     run_restarts();
+      "dirty_sweep":  run_dirty_sweep();
+      "reset":        run_reset();
+      "random":       run_random();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    step(10);
+    if (outstanding.size() != 0) fail("writes left without an acknowledge");
+    finish_run();
+  end
+
+endmodule

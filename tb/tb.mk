@@ -1,0 +1,46 @@
+# ============================================================================
+# tb.mk                         Testbench build and runs
+# ============================================================================
+
+TB_DESIGN  = $(wildcard rtl/*.sv) $(wildcard sim/macros/*.sv) $(wildcard sim/cells/*.sv)
+TB_SOURCES = model/prc_model.sv tb/prc_tb_pkg.sv tb/prc_tb.sv
+TB_PERIOD ?= 0.909
+TB_JOBS   ?= 3
+TB_RUNS    = python3 -c 'import json; print("\n".join(json.load(open("tb/runs.json"))))'
+
+# A run passes when its last line is BENCH PASS and no line says BENCH FAIL.
+# Verilator's own closing lines, which start with "- ", are not counted.
+define tb_run_all
+	@mkdir -p $(2)
+	@status=0; \
+	while read -r args; do \
+	  name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
+	  start=$$(date +%s.%N); \
+	  $(1) $$args +period_ns=$(TB_PERIOD) > $(2)/$$name.log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  seconds=$$(echo "$$end - $$start" | bc); \
+	  last=$$(grep -v '^- ' $(2)/$$name.log | tail -n 1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(2)/$$name.log; then \
+	    printf '%-32s pass %6.2f s\n' "$$name" "$$seconds"; \
+	  else \
+	    printf '%-32s FAIL %6.2f s\n' "$$name" "$$seconds"; status=1; \
+	  fi; \
+	  grep -h '^FIGURE' $(2)/$$name.log || true; \
+	done <<< "$$($(TB_RUNS))"; \
+	exit $$status
+endef
+
+# ----------------------------------------------------------------------------
+# Verilator
+# ----------------------------------------------------------------------------
+
+build/tb/obj/prc_tb: $(TB_DESIGN) $(TB_SOURCES)
+	@mkdir -p build/tb
+	verilator --binary --timing -j $(TB_JOBS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  --top-module prc_tb --Mdir build/tb/obj -o prc_tb $(TB_DESIGN) $(TB_SOURCES) > build/tb/verilator.log 2>&1 \
+	  || (tail -n 40 build/tb/verilator.log; exit 1)
+
+.PHONY: bench
+bench: SHELL := /bin/bash
+bench: build/tb/obj/prc_tb
+	$(call tb_run_all,build/tb/obj/prc_tb,build/tb/logs)
