@@ -186,7 +186,9 @@ module prc_control (
 
   // bases in pick order, zero beyond the pick count
   always_ff @(posedge clk) begin
-    if (load & load_bases) header[64*load_lane[1:0] +: 64] <= load_exists ? load_value : 64'd0;
+    for (int r = 0; r < 4; r++) begin
+      if (load & load_bases & (load_lane == 3'(r))) header[64*r +: 64] <= load_exists ? load_value : 64'd0;
+    end
   end
 
   // --------------------------------------------------------------------------
