@@ -48,8 +48,9 @@ specification unless the interface specification is named.
        ``hw_ack_merged`` tells whether the write is in it. A write to a closed
        or older page is acknowledged unmerged without delay. A write to the
        next page waits for its first data beat (4.2, interface 7.2).
-     - ``+test=hostwrite`` with writes to page n after its close and to page
-       n+1 before its first beat. ``make model`` with two pages in sequence.
+     - ``+test=phase_writes`` with writes to page n after its close, to older
+       pages and to page n+1 before its first beat. ``make model`` with two
+       pages in sequence and with five pages.
    * - DR2
      - A write accepted in the last open cycle s is checked at s+1 and written
        at s+3, after SELECT has decided that no restart is needed. ENCODE can
@@ -58,9 +59,9 @@ specification unless the interface specification is named.
      - At the end of each SELECT run ``hw_ready`` falls and the 3-stage write
        pipeline drains before the restart decision. ENCODE reads only after
        the close (4.6).
-     - ``+test=hostwrite`` with a write accepted in the last cycle before each
-       end of SELECT, and ``+test=restart``. ``make model`` with the pipeline
-       stages.
+     - ``+test=restarts`` with writes taken in the last cycle before a drain,
+       one and two restarts and forced raw lines. ``make model`` with the
+       pipeline stages.
    * - DR3
      - A write to line 20 is accepted at edge t and checked at t+1, while a
        pass reads line 20 at t+1 and gets the old data. The line is never
@@ -68,9 +69,9 @@ specification unless the interface specification is named.
      - serious
      - Dirtiness is decided at the commit edge. A line is marked when any
        pass read it at or before that edge (4.4, interface 9.2).
-     - ``+test=hostwrite`` with a write aligned to a scoring read of the same
-       line at each offset of the write pipeline, checking the restart count
-       and the egress page against the model. ``make model``.
+     - ``+test=dirty_sweep`` with a write to line 20 swept across the first
+       scoring read of the line, checking the restart count and the egress
+       page. ``make model`` with a commit at the edge of a read of its line.
    * - DR4
      - The first data beat comes at cycle 0 and a write to line 63 at cycle
        1. The write is held until line 63 fills, about 128 cycles, and a write
@@ -80,9 +81,9 @@ specification unless the interface specification is named.
        early-write table, and the ingress writes the line under the inverse
        mask. A fifth distinct unfilled line waits for an entry, which the
        specification states as contention (4.3, interface 9.1).
-     - ``+test=hostwrite`` with writes to 1, 4 and 5 distinct unfilled lines,
-       with partial and full byte enables, checking the acknowledge latency
-       and the merged data.
+     - ``+test=fill_writes`` with writes to 1, 4 and 5 distinct unfilled
+       lines, with partial and full byte enables, checking the acknowledge
+       latency and the merged data.
    * - DR5
      - An all-zero page after a page with 64 candidates has C = 1. SCORE
        writes cost macro 0 only, macros 1 to 7 keep the earlier page's codes,
@@ -92,8 +93,9 @@ specification unless the interface specification is named.
      - Totals and picks use only candidates below C, lanes without a
        candidate write raw, and SELECT makes min(4, C) picks (3.4).
      - ``+test=patterns`` with pages of C = 1, 2, 3 and 4 after a page with
-       C = 64, and ``+test=reset`` with the first page after reset, both
-       checked bit for bit against the model.
+       C = 64, the first page after reset, and a page after a reset that left
+       the costs of 64 candidates in the cost store, all checked bit for bit
+       against the model.
    * - DR6
      - Page n's trailer is paced by 64 slot-map reads. Page n+1's first data
        beat can come before the last trailer beat and activate its pending
@@ -119,8 +121,8 @@ specification unless the interface specification is named.
      - minor
      - The clock plan takes 27 macro clock pins, and the size estimate carries
        2,000 hold buffers (6.1, 9.5, 10).
-     - The FF hold report of the routed design, and the cell count by kind in
-       the run record.
+     - The FF hold report of the routed design, and the count of hold
+       buffers.
    * - DR9
      - Four 28 um page macros stacked with 6 um channels need 130 um against a
        67.5 um notch edge. A column of eight cost macros needs 90 um against
@@ -129,4 +131,4 @@ specification unless the interface specification is named.
      - The page macros form two 2 x 2 blocks at the inner corner, and the
        cost macros form two columns of 4 (7.4, 9.4).
      - The floorplan check in CI (macro orientation, channels, keep-outs),
-       and the committed layout picture.
+       and the layout picture.

@@ -31,8 +31,10 @@ after reset, counted from 0, and its sequence number is n modulo 4. A line is
 2. Ports
 ========
 
-The ports are listed below. Outputs with a reset value of 0 are 0 from edge
-e+2 of a reset (section 8) until the block sets them.
+The ports are listed below. With a reset whose first low sample of ``rst_n``
+is at edge e (section 8), ``ing_ready`` and ``hw_ready`` are 0 from edge e, and
+the other outputs with a reset value of 0 from edge e+2, until the block sets
+them.
 
 ===================  ====  =====  =====  =====================================
 Port                 Dir   Width  Reset  Meaning
@@ -118,17 +120,19 @@ Bits of ing_data     Field
 4.3 Readiness
 -------------
 
-``ing_ready`` is high when the block is out of reset, its ingress holding
-register can take a beat, and one of these holds:
+``ing_ready`` is high when the block is out of reset (section 8.1), its
+ingress holding register can take a beat, and one of these holds:
 
 * the open page is in FILL with data beats still to come, or
 * the page buffer is free, which it is once the previous page's encoder has
   read all 64 lines (and always after reset).
 
 Between the last data beat of a page and the point at which the buffer is
-free, ``ing_ready`` is low for configuration packets too. During FILL each
-committed host write can hold the ingress for one cycle, so ``ing_ready`` may
-be low for one cycle for each such write.
+free, ``ing_ready`` is low for configuration packets too. Only merged host
+writes take the page-buffer write ports, and a merged commit goes before an
+ingress beat. ``ing_ready`` is therefore also low in a cycle in which the
+holding register is full and a merged commit is due at the next edge, which
+happens at most once for each merged write.
 
 ==========================
 5. Configuration registers
@@ -148,11 +152,14 @@ Number  Name               Width  Value field    Reset     Meaning
                                   [47:32]
 ======  =================  =====  =============  ========  ==========================
 
-A packet writes the pending copy at the edge at which it is accepted. The
-pending copy becomes active for a page at the edge at which that page's first
-data beat is accepted, and stays active for the whole page, its trailer
-included. A packet with any other register number is accepted and has no
-effect. Reset returns both copies to their reset values.
+A packet updates the pending copy as it leaves the ingress holding register,
+and the pending copy becomes active for a page as that page's first data beat
+leaves it. The holding register keeps arrival order, so the result is the same
+as if the packet wrote the pending copy at the edge at which it is accepted,
+and the page took the active copy at the edge at which its first data beat is
+accepted. The active copy stays for the whole page, its trailer included. A
+packet with any other register number is accepted and has no effect. Reset
+returns both copies to their reset values.
 
 ==============
 6. Egress page
@@ -270,9 +277,11 @@ an early-write entry.
 
 The window of page n opens at the edge at which its first data beat is
 accepted. It closes at the decision that follows the last drain of the page
-(section 7.4). At most one window is open at a time. The write's
-outcome depends on its page as below, where N is the number of pages opened
-since reset.
+(section 7.4). At most one window is open at a time. The write's outcome
+depends on its page as below, where N is the number of pages opened since
+reset, counted after the edge that accepts the write. A write accepted at the
+edge of a page's first data beat is therefore classified against the count
+that includes that page.
 
 ============================  ================  ==============================
 ``hw_page``                   Window            Outcome
@@ -286,12 +295,17 @@ opened)
 (N-2) or (N-3) mod 4          any               unmerged
 ============================  ================  ==============================
 
+The class is taken as the write leaves the port register, and it is final.
+A write to the next page holds ``hw_ready`` low until that page opens, with no
+time-out, so the channel must never name a page that the ingress will not
+send.
+
 ``hw_page`` must name the next page, the last page opened, or the page before
-that one, where N counts the pages opened before the edge that accepts the
-write. The numbers are modulo 4, so a write for a page two or more before the
-last page opened can alias. Accepted at the edge that opens a page, such a
-write is classified after that edge and is taken as a write to the next page,
-which holds ``hw_ready`` low for a whole page and then merges it into the wrong
+that one, counted as the pages stood before the edge that accepts the write.
+The numbers are modulo 4, so a write for a page two or more before the last
+page opened can alias. Accepted at the edge that opens a page, such a write is
+classified after that edge and is taken as a write to the next page, which
+holds ``hw_ready`` low for a whole page and then merges it into the wrong
 page. The channel must therefore never issue a write for a page older than the
 one before the last page it has sent. The protocol model shows the alias when
 this bound is broken (case ``prc_host_write_page_alias`` of ``make model-bad``).
@@ -311,13 +325,15 @@ applies the write to memory after the page is written back.
 7.4 Readiness
 -------------
 
-``hw_ready`` is low only in the following cases.
+``hw_ready`` is the ready register of the host-write unit ANDed with the
+reset state of section 8.1. It is low only in the following cases.
 
-* from edge e+2 of a reset until it rises after the reset (section 8)
+* from edge e of a reset until it rises after the reset (section 8)
 * while a write waits in the port register for the next page
-* while the pipeline cannot advance, which only a full early-write table
-  causes
-* during the drain at the end of each SELECT run, for 3 cycles
+* in every cycle that starts with all 4 early-write entries taken, even when
+  the next write would not need an entry, which can happen only during FILL
+* during the drain at the end of each SELECT run, from the cycle that starts
+  at the edge that ends the run until the decision edge, 1 to 4 cycles
 
 A write accepted before the last drain of its page is merged if it names the
 open page. A write accepted after it is unmerged.
@@ -341,14 +357,19 @@ arrived.
 ----------
 
 Let ``rst_n`` be sampled low at edges e to f-1 and high from edge f on. One
-edge low is enough. The block then behaves as below.
+sampled edge low is enough. ``rst_n`` is registered at the pin and once more in
+the tree register. ``ing_ready`` and ``hw_ready`` are the readies of the units
+ANDed with the reset state, which is high when the pin register is high and the
+tree register is not in reset. The block then behaves as below.
 
 =================================  ===========================================
 Event                              Edge or cycle
 =================================  ===========================================
-state in reset                     edges e+2 to f+1
-``ing_ready``, ``hw_ready``,       low from edge e+2 until set again
-``egr_valid``, ``hw_ack``
+``ing_ready``, ``hw_ready`` low    from the cycle that starts at edge e
+last transfer on ``ing_*`` or      edge e, and none from edge e+1 while the
+``hw_*``                           reset lasts
+state registers at reset values    edges e+2 to f+1
+``egr_valid``, ``hw_ack`` low      from edge e+2 until set again
 ``ing_ready``, ``hw_ready`` high   at the earliest in the cycle that starts at
                                    edge f+2
 first transfer of a beat offered   edge f+3 at the earliest
@@ -356,10 +377,11 @@ in the cycle after ``rst_n``
 rises
 =================================  ===========================================
 
-Transfers accepted at edges before e+2 that belong to the aborted pages are
-discarded. A write gets its acknowledge only if its acknowledge cycle starts at
-edge e+1 or earlier. The channel must treat a write without an acknowledge as
-not applied.
+Transfers accepted at edge e or earlier that belong to the aborted pages are
+discarded, and a transfer accepted at edge e always belongs to them. A write
+gets its acknowledge only if its acknowledge cycle starts at edge e+1 or
+earlier, so a write whose acknowledge would fall at edge e+2 or later gets
+none. The channel must treat a write without an acknowledge as not applied.
 
 8.2 Reset in each phase
 -----------------------
@@ -398,8 +420,9 @@ or resource. In every case the content rule of section 7.5 holds.
 --------------------------------------
 
 The state of the line is taken at the write's commit edge, s+3 without delay.
-A line is half-filled when beat 2L has been written and beat 2L+1 has not, and
-filled when both have been written.
+A line is half-filled when beat 2L has been written to the page buffer and beat
+2L+1 has not, and filled when both have been written. A beat that has been
+accepted but not yet written does not count.
 
 ================================  ============================================
 Line state at the commit          Outcome
@@ -416,10 +439,10 @@ not filled, line already in the   enables ORed into its entry, acknowledged
 table                             without delay
 not filled, table full with 4     waits until the ingress writes the second
 other lines                       half of one of them, with ``hw_ready`` low
-                                  while the pipeline is full, and is
+                                  while the table is full, and is
                                   acknowledged late by the wait
 ingress beat of any line due at   the ingress holds its beat one cycle and
-the commit edge                   writes it after the commit
+a merged commit edge              writes it after the commit
 ================================  ============================================
 
 The order of a host write and an ingress beat is therefore free. The host
@@ -474,14 +497,19 @@ c after g, line not in R                       marked dirty, restart at the end
                                                of SELECT
 =============================================  ================================
 
+The sweep of a restart starts at the decision that follows a drain, when no
+merged write is in the pipeline, so the cases with c = g arise only for the
+sweep that follows SCORE.
+
 9.4 Host write and encoder read
 -------------------------------
 
 A host write and an encoder read never meet. The encoder reads a page only
-after its close, which follows a drain that has emptied the write pipeline,
-and a write accepted after the close is unmerged and writes nothing. A write to
-the next page waits until its first data beat, which comes after the encoder
-has read line 63.
+after its close, and no line at the close edge itself. The close follows a
+drain that has emptied the write pipeline, and a write accepted after the close
+is unmerged and writes nothing. A write to the next page waits until its first
+data beat, which comes at the earliest one edge after the encoder has read
+line 63.
 
 9.5 Writes around the page window
 ---------------------------------

@@ -129,7 +129,8 @@ scan                 full scan, 16 chains, clock gating required
 At 8 lanes a page must take at most 1,300 cycles from its first ingress beat to
 its last egress beat, with full-rate ingress, no egress stall and no host
 write. This is 3.47 GB/s a channel at 1.1 GHz. The testbench measures it as the
-figure ``page_cycles``. Section 9.2 derives about 1,160 cycles.
+figure ``page_cycles``. Section 9.2 derives about 1,150 cycles and gives the
+measured figure.
 
 ==================
 3. Page processing
@@ -152,17 +153,20 @@ SCORE          P passes, each streaming lines 0 to 63 through   64P + about 16
                the lanes into cost macro p
 rescore sweep  only when lines are dirty, P passes over the     P per dirty line
                dirty lines                                      and pipeline
-SELECT         min(4, C) rounds of 64 cost-row reads            up to 288
-DRAIN          host-write pipeline empties, ``hw_ready`` low    3
+SELECT         min(4, C) rounds of 64 cost-row reads            69 a round, 276
+                                                                for 4 rounds
+DRAIN          host-write pipeline empties, ``hw_ready`` low    1 to 4
 decision       close, or restart with a rescore sweep and       0
                SELECT again
-ENCODE         lines 0 to 63 coded on the picked bases and      1 + at most 128
-               sent after the header beat
-trailer        six beats from the slot map                      about 64
+ENCODE         lines 0 to 63 read one every 2 cycles, coded on  129 to the last
+               the picked bases and sent after the header beat  read, 135 to 136
+                                                                to the last data
+                                                                beat
+trailer        six beats from 64 slot-map reads, one a cycle    about 67
 =============  ===============================================  ================
 
-A page makes at most two restarts. The next page may fill as soon as the
-encoder has sent the read of line 63, so its FILL overlaps the data and
+A page makes at most two restarts. The next page can open one edge after the
+encoder's read of line 63 at the earliest, so its FILL overlaps the data and
 trailer of the page before it. A page's ENCODE starts when its window has
 closed, its bases are loaded in lanes 0 to 3, and the egress has sent the
 previous page's last trailer beat.
@@ -177,7 +181,8 @@ matches when its bytes D to S-1 equal the base's bytes D to S-1, and it is zero
 when its bytes D to S-1 are all zero. A line passes the scheme when every
 segment matches or is zero. This is the high-byte match-or-zero test of
 "Evaluation of Hardware Data Compression in Interprocessor Links of Elbrus
-Processors" (Surchenko, 2022), section 2.2.
+Processors" (Surchenko, 2022), section 2.2. Because D is at least 1, byte 0 of
+a candidate is never compared, and the lanes do not store it.
 
 The zero-line scheme passes when all 64 bytes of the line are zero, whatever
 the base. Raw always passes. The schemes, their codes and their slot sizes are
@@ -220,12 +225,13 @@ S-1 are the base's bytes D to S-1 when the mask bit is 1, else zero.
 The candidates of a page are the distinct first segments (line bytes 0 to 7)
 of its lines, as they arrive on the ingress and before any host write. Each is
 hashed to a 7-bit bucket, the XOR of seg[7k+6:7k] for k = 0 to 8 with seg[63]
-added into bit 0. A 128-bit occupancy vector is cleared at the page's first
-data beat. If the bucket is empty, the segment is written to the candidate
-store at the bucket address, the bucket is marked, and the segment becomes
-candidate C, with map[C] = bucket, after which C increments. If the bucket is
-occupied, by a duplicate or by a collision alike, nothing happens. The store is
-therefore never read during FILL. C is 1 to 64 at the end of FILL, and host
+added into bit 0. A 128-bit occupancy vector and the candidate count C are
+cleared when the page's first data beat is written to the page buffer. If the
+bucket is empty, the segment is written to the candidate store at the bucket
+address, the bucket is marked, and the segment becomes candidate C, with
+map[C] = bucket, after which C increments. If the bucket is occupied, by a
+duplicate or by a collision alike, nothing happens. The store is therefore
+never read during FILL. C is 1 to 64 at the end of FILL, and host
 writes never change a candidate.
 
 3.4 Selection
@@ -244,7 +250,8 @@ accumulator c then adds min(best[L], code[L][c]) + 1, which is the slot size
 in 8-byte units if c joined the bases. After line 63, pick[r] is the candidate
 with the lowest total among c < C not picked yet, ties going to the lower
 index. The accumulators clear at the start of each round. The pick count is
-min(4, C), and the header carries the picked candidates in pick order.
+min(4, C), and the header carries the picked candidates in pick order. Picks
+beyond the pick count read as 0.
 
 3.5 Encoding
 ------------
@@ -290,43 +297,60 @@ accepted.
 =========  ======================  =============================================
 Edge       Register                Action
 =========  ======================  =============================================
-s          P, port register        write accepted, classified every cycle
-s+1        C, check register       class fixed, line state and table looked up
-s+2        W, write register       drives the write ports of the 8 page macros
+s          P, port register        write accepted
+s+1        C, check register       class fixed as the write leaves P
+s+2        W, write register       line state and table looked up, drives the
+                                   write ports of the 8 page macros
 s+3        commit                  merged write into all 8 macros under
                                    ``hw_be``, acknowledge register set
 =========  ======================  =============================================
 
-While the write is in P it is classified as follows.
+A write is classified as it leaves P, against ``page_count`` after the edge
+that accepted it. A write accepted at the edge of a page's first data beat is
+therefore classified against the new count. The classes are as follows.
 
 * ``hw_page`` = ``page_count`` names the next page, which is not open yet. The
   write waits in P, with ``hw_ready`` low, until that page's first data beat,
-  and is then classified again.
+  and then leaves P as merged. There is no time-out.
 * ``hw_page`` = ``page_count`` - 1 with the window open: merged.
 * Any other case (an older page, or the open page after its window closed):
   unmerged. It writes nothing and is acknowledged with ``hw_ack_merged`` = 0.
 
-Without contention, ``hw_ack`` is high in the cycle that starts at edge s+3.
-A wait in P for the next page, or in W for an early-write entry, delays the
-acknowledge. Acknowledges keep acceptance order, one per write.
+The class is final once the write has left P, and it is carried with the write
+to the acknowledge. Without contention, ``hw_ack`` is high in the cycle that
+starts at edge s+3. A wait in P for the next page, or in W for an early-write
+entry, delays the acknowledge. Acknowledges keep acceptance order, one per
+write.
 
-A commit uses the write port of every page macro at its edge. The ingress does
-not write the page macros at a commit edge, and instead holds its beat for one
-more cycle, so ``ing_ready`` may fall for that cycle.
+The ready of the host-write unit is a register. It is low in reset, while a
+write waits in P for the next page, during the drain (section 4.6), and in
+every cycle that starts with the early-write table full (section 4.3). The
+port ``hw_ready`` is this register ANDed with the reset state of section 6.3.
+
+Only a merged commit takes the write ports of the page macros, and it takes
+those of all 8 at its edge. An ingress beat is written at the edge after its
+acceptance unless a merged commit is due at that edge, in which case the
+ingress holds it for one more cycle. ``ing_ready`` is low in a cycle in which
+the ingress holding register is full and a merged commit is due at the next
+edge.
 
 4.3 Early-write table
 ---------------------
 
-A line is filled once the ingress has written its second half (beat 2L+1). The
-early-write table has 4 entries, each a line number with a 64-bit byte mask. At
-the commit of a merged write to a line that is not filled, an entry that holds
-the line ORs in ``hw_be``, or a free entry takes the line with ``hw_be``. When
-all 4 entries hold other lines, the write stays in W until an entry frees.
-When the ingress writes half h of a line that an entry holds, it writes bytes
-32h to 32h+31 under the inverse of the entry's mask, so the host bytes stay.
-The entry frees at the edge that writes the second half. A byte of the page
-therefore ends with the value of the last merged write that enabled it, or the
-ingress value if none did.
+A line is filled when its second half (beat 2L+1) has been written to the page
+buffer, not when that beat is accepted. The early-write table has 4 entries,
+each a line number with a 64-bit byte mask. At the commit of a merged write to
+a line that is not filled, an entry that holds the line ORs in ``hw_be``, or a
+free entry takes the line with ``hw_be``. When all 4 entries hold other lines,
+the write stays in W until an entry frees. When the ingress writes half h of a
+line that an entry holds, it writes bytes 32h to 32h+31 under the inverse of
+the entry's mask, so the host bytes stay. The entry frees at the edge that
+writes the second half. A byte of the page therefore ends with the value of the
+last merged write that enabled it, or the ingress value if none did.
+
+``hw_ready`` is low in every cycle that starts with all 4 entries taken, even
+when the next write would not need an entry. This can happen only while a page
+fills.
 
 4.4 Reads and dirty lines
 -------------------------
@@ -335,8 +359,13 @@ ingress value if none did.
 reads line L from the page buffer, which is the edge at which the macros
 sample the address. A merged write committed at edge c marks line L dirty if
 ``read_seen[L]`` was set at an edge at or before c. A read at the same edge as
-a write returns the old data, which is why the commit edge itself counts.
-``read_seen`` and the dirty marks clear at the page's first data beat.
+a write returns the old data, which is why the commit edge itself counts. The
+registered ``read_seen`` vector does not yet hold a read at the commit edge, so
+the RTL has a bypass beside it that marks the line from the read address of
+that edge. ``read_seen`` and the dirty marks clear when the page's first data
+beat is written to the page buffer. This is the same at the ports as clearing
+them at its acceptance, because no commit can land before s+3 and no read
+happens before SCORE.
 
 4.5 Rescore sweep
 -----------------
@@ -351,10 +380,13 @@ written to cost macro p.
 4.6 Drain, decision and restarts
 --------------------------------
 
-At the end of each SELECT run ``hw_ready`` falls and the write pipeline drains
-until P holds nothing mergeable and C and W are empty. The drain takes 3
-cycles, since neither kind of contention can occur after FILL. The decision
-follows.
+At the end of each SELECT run ``hw_ready`` falls and the write pipeline drains.
+The decision is taken at the first edge at which C and W are empty and P holds
+nothing mergeable. A write can still be accepted at the edge that ends the
+SELECT run, and neither kind of contention can occur after FILL, so the
+decision comes at most 4 edges after that edge. The rescore sweep of a restart
+starts at the decision edge, so a commit never falls on the first edge of such
+a sweep. The decision is as follows.
 
 * No line dirty: the page closes.
 * Lines dirty and fewer than 2 restarts made: the restart count increments, a
@@ -363,8 +395,9 @@ follows.
   raw.
 
 At the close the window shuts, and later writes to the page are unmerged.
-ENCODE reads lines only after the close, so every merged write is in the
-egress page. The restart count (0 to 2) goes to the trailer.
+ENCODE reads lines only after the close, and no line at the close edge itself,
+so every merged write is in the egress page. The restart count (0 to 2) goes to
+the trailer.
 
 =====================
 5. Micro-architecture
@@ -408,11 +441,13 @@ Instance                Module                  Job
                                                 against one candidate
 ``u_cost_store``        ``prc_cost_store``      8 cost macros, one 24-bit row a
                                                 cycle
-``u_select``            ``prc_select``          64 accumulators, greedy picks
-``u_encoder``           ``prc_encoder``         slot choice, slot assembly, beat
-                                                packing
-``u_egress``            ``prc_egress``          header, data, trailer, slot-map
-                                                banks and page status
+``u_select``            ``prc_select``          64 accumulators, ``best[]``
+                                                ring, argmin, greedy picks
+``u_encoder``           ``prc_encoder``         3 line buffers, slot choice,
+                                                slot assembly, beat packing
+``u_egress``            ``prc_egress``          skid register, header, data,
+                                                trailer, slot-map banks and
+                                                page status
 ``u_control``           ``prc_control``         page phases, line states, dirty
                                                 marks, restarts
 ======================  ======================  ================================
@@ -459,9 +494,24 @@ register beside the macros loads at e+1, the lane-side register at e+2, the
 lane results at e+3, and the cost macro write (SCORE) happens at e+4. A
 SELECT row read at edge a loads the row register in the selection unit at a+1,
 the merge with best[L] and the last pick at a+2, and the min-and-accumulate at
-a+3. The encoder takes the results of lanes 0 to 3 into a choice register,
-assembles the slot, and places it with a 2-stage shifter of 8-byte words into
-the data beats.
+a+3. A round takes 64 + 5 cycles, so four rounds take 276 cycles from the start
+of SELECT to its end. Each argmin stage compares all six pairs of its four
+totals at once.
+
+The encoder holds three line buffers, each with its own choice register that
+takes the results of lanes 0 to 3 for its line. It issues a page-buffer read
+only when a buffer will be free as that line lands, so the page-buffer pipeline
+never stalls and no line is read twice. This limits ENCODE to one line every 2
+cycles, which is the output rate of a raw page. The slot is assembled and
+placed into the data beats by a word shifter of two mux levels (by one 8-byte
+word, then by two) within the pack cycle. The egress takes the beats through a
+257-bit skid register, so its ready toward the encoder is a register and does
+not depend on ``egr_ready``, which arrives 410 ps into the cycle. The trailer
+reads the slot map one entry a cycle.
+
+With no back-pressure, the encoder unit test measures the line reads ending
+129 cycles after ENCODE starts, the last data beat at 135 to 136 cycles and the
+egress idle at 202 to 203 cycles.
 
 Every macro output is registered before it travels. The long paths are
 pipelined as below, and section 9.3 gives the time left in each stage.
@@ -477,12 +527,14 @@ accumulators                         merge with best[L] and the last pick, then
                                      the one-cycle min-and-accumulate loop
                                      (3-bit min, 10-bit add)
 argmin over 64 accumulators          3 register stages of 4-to-1 compare and
-                                     select (64, 16, 4, 1)
+                                     select (64, 16, 4, 1), each with six
+                                     compares in parallel
 host write to acknowledge            P at the notch pins, C, W, commit and
                                      acknowledge register
-encoder retest and packing           lane result register, choice register,
-                                     slot assembly, 2-stage word shifter, egress
-                                     register
+encoder retest and packing           lane result register, line buffer and
+                                     choice register, pack cycle (slot assembly
+                                     and two-level word shifter), egress skid
+                                     and output registers
 ===================================  ===========================================
 
 =========================
@@ -503,23 +555,41 @@ see the same latency. Clock slew is at most 60 ps at every pin.
 
 Clock gates are instances of ``prc_clock_gate`` in the RTL, each wrapping one
 ``ICGx1_ASAP7_75t_L`` with ``scan_en`` on its test enable (SE). They gate the
-lane candidate registers, the selection accumulators, the host-write port
-register, the line registers and the encoder base registers. Yosys's
-``clockgate`` pass was not used, because it ties the test enable low, which
-would stop scan shift through the gated registers. The gates sit below the
-leaf buffers, so their output nets are leaf nets.
+registers below, 44 gates in all at the first synthesis.
+
+* the active and shadow candidate registers of each lane
+* the selection accumulators, in 8 groups, and the row, merge and first two
+  argmin stage registers
+* the host-write P, C and W registers
+* the ingress holding register
+* the line register and the lane-side register of the page buffer
+* the encoder's three line buffers and their choice registers, its beat
+  registers and its partial-beat register
+* the egress assembly register
+
+Yosys's ``clockgate`` pass was not used, because it ties the test enable low,
+which would stop scan shift through the gated registers. The gates sit below
+the leaf buffers, so their output nets are leaf nets.
 
 6.3 Reset
 ---------
 
 ``rst_n`` is registered at the pin and passes one more register stage, the
-reset tree, whose outputs reach the units as the active-high ``rst``. With
-``rst_n`` sampled low at edges e to f-1 and high from edge f on, the state is
-in reset at edges e+2 to f+1. Every valid and ready output is low from edge e+2
-until set again, and ``ing_ready`` and ``hw_ready`` are high at the earliest in
-the cycle that starts at edge f+2. Control state takes a reset value, and
-datapath registers have none. Reset aborts the page in flight. The interface
-specification gives what is lost in each phase.
+tree register, whose outputs reach the units as the active-high ``rst``. Let
+``rst_n`` be sampled low at edges e to f-1 and high from edge f on. One sampled
+edge low is enough. State registers take their reset values at edges e+2 to
+f+1. Control state takes a reset value, and datapath registers have none.
+
+The port readies ``ing_ready`` and ``hw_ready`` are the readies of the units
+ANDed with the reset state, which is high when the pin register is high and
+the tree register is not in reset. They are therefore low in the cycle that
+starts at edge e, and no transfer is accepted at edges e+1 onwards while the
+reset lasts. A transfer accepted at edge e belongs to the aborted page and is
+discarded. The readies are high at the earliest in the cycle that starts at
+edge f+2, so a transfer offered in the first cycle after ``rst_n`` rises is
+accepted at edge f+3 at the earliest. ``egr_valid`` and ``hw_ack`` are low
+from edge e+2. Reset aborts the page in flight. The interface specification
+gives what is lost in each phase.
 
 6.4 Scan
 --------
@@ -528,10 +598,11 @@ Scan is full. Synthesis maps the registers to plain flops that have a scan
 twin, and a script swaps each for its ``SDFHx*`` twin at the floorplan stage.
 The kit's scan flops have no asynchronous reset and only a QN output, which the
 synchronous reset of the design allows. A second script stitches 16 chains
-of at most about 450 flops by placement after global placement. The RTL
-declares ``scan_in`` and ``scan_out`` (tied 0) for the stitching. The
-``shift`` mode runs at 100 MHz with ``scan_en`` high, which also opens every
-clock gate through its test enable. In ``func``, ``scan_en`` is held at 0.
+by placement after global placement. With the 11,402 flops of the first
+synthesis, each chain holds about 713 flops. The RTL declares ``scan_in`` and
+``scan_out`` (tied 0) for the stitching. The ``shift`` mode runs at 100 MHz
+with ``scan_en`` high, which also opens every clock gate through its test
+enable. In ``func``, ``scan_en`` is held at 0.
 
 ============
 7. Floorplan
@@ -649,8 +720,12 @@ cells near 0.08 um2 (between ``NAND2xp5`` and ``XOR2xp5``).
 * bounding square: 18,360 / 0.82 = 22,390 um2, so W = H = 149.6 um, rounded to
   150 um, which gives 0.82 x 150 x 150 = 18,450 um2
 
-The cell term is replaced by the synthesized cell area at RTL freeze (to be
-completed from the first synthesis), and the outline is fixed then.
+The first synthesis, Yosys at SS, gives 10,937 um2, of which 2,932 um2 is the
+Liberty area of the macros, so the cells take about 8,005 um2 (0.138 um2 a
+cell) against the 6,120 um2 assumed. In the 150 x 150 um outline this is a
+utilization of about 60% before hold buffers and the clock tree. The cell term
+is replaced by the placed cell area, and the outline is fixed then (to be
+completed from placement).
 
 9.2 Cycle budget
 ----------------
@@ -663,16 +738,23 @@ Step                                   Cycles
 =====================================  ========================================
 FILL, 64 lines of 2 beats              128
 SCORE, 8 passes of 64 lines            512 + about 16 of pipeline
-SELECT, 4 rounds                       4 x (64 + about 8) = 288
+SELECT, 4 rounds                       4 x (64 + 5) = 276
 drain and base load                    about 12
-header                                 1
-data, 4,096 bytes of 32 a beat         at most 128
-trailer, 64 slot-map reads             about 64 + a few
-total                                  about 1,160
+header and data, 4,096 bytes of 32 a   135 to 136 (section 5.3)
+beat, one line every 2 cycles
+trailer, 64 slot-map reads             about 67, the egress idle 202 to 203
+                                       cycles after ENCODE starts
+total                                  about 1,150
 =====================================  ========================================
 
-This leaves about 140 cycles (11%) against the 1,300-cycle target. At 4 lanes
-SCORE alone would take 1,024 cycles, which is why ``LANES`` is 8.
+The testbench measures 1,157 cycles (``FIGURE page_cycles 1157`` in the run
+``+test=workload +seed=1``) on the RTL of the first complete build. This
+leaves 143 cycles (11%) against the 1,300-cycle target.
+
+The accepted range of ``LANES`` is 4 to 12. At 4 lanes SCORE alone would take
+1,024 cycles, which is why ``LANES`` is 8. It is also the only value that the
+RTL implements, because a cost row holds exactly 8 candidates and the cost
+macros have no write mask. 4 lanes are not built.
 
 9.3 Timing budget
 -----------------
@@ -716,10 +798,11 @@ row register to merge register              749 ps  64-to-1 choice of the last
                                                     pick's code, 3-bit min
 min-and-accumulate loop                     749 ps  3-bit min, 10-bit add, 64
                                                     accumulators
-argmin stage                                749 ps  two levels of 10-bit compare
-                                                    and select
+argmin stage                                749 ps  six 10-bit compares in
+                                                    parallel, 4-to-1 select
 W register to page macro write ports        712 ps  1,080 write pins of 8 macros
-encoder shifter stage                       749 ps  one of two word-shift levels
+encoder pack cycle                          749 ps  slot assembly and two
+                                                    word-shift levels
 ==========================================  ======  =============================
 
 The port paths have the time below left for wire and logic between the pin and
@@ -728,7 +811,8 @@ the first or last register.
 * ``ing_*`` inputs: 909 - 365 - 27 - 25 = 492 ps
 * ``hw_*`` inputs: 909 - 320 - 27 - 25 = 537 ps
 * ``egr_ready``: 909 - 410 - 27 - 25 = 447 ps, within which it reaches the
-  hold logic of the 258 egress output bits
+  load enables of the egress output register and the 257-bit skid register,
+  and nothing toward the encoder
 * ``rst_n``: 909 - 450 - 27 - 25 = 407 ps
 * ``ing_ready``, ``hw_ready``, ``hw_ack``, ``hw_ack_merged``:
   909 - 365 - 27 - 108 = 409 ps
@@ -760,28 +844,41 @@ and the size estimate carries 2,000 for them.
 10. Size estimate
 =================
 
-The estimate by unit at 8 lanes is given below. It is an estimate, and the
-synthesis counts will replace it. If the first synthesis is far from it, the
-planned size is corrected, never padded or cut. The specification's sign-off
-limits carry 100,000 cells, twice the planned size.
+The estimate by unit at 8 lanes is given below beside the cell counts of the
+first synthesis, Yosys at SS with the hierarchy kept. If the synthesis is far
+from the estimate, the planned size is corrected, never padded or cut. The
+specification's sign-off limits carry 100,000 cells, and the synthesized
+netlist may hold up to 1.5 times that (150,000).
 
-====================================  ==========  =========================================
-Unit                                  Estimate    Synthesis
-====================================  ==========  =========================================
-8 lanes                               21,000      to be completed from the first synthesis
-encoder and packer                    7,000       to be completed from the first synthesis
-selection                             7,000       to be completed from the first synthesis
-ingress, host write, page-buffer      7,000       to be completed from the first synthesis
-control, line registers
-candidate unit                        3,000       to be completed from the first synthesis
-egress, slot map, control             3,000       to be completed from the first synthesis
-clock gates, reset tree               1,000       to be completed from the first synthesis
+====================================  ==========  ===================================
+Unit                                  Estimate    First synthesis
+====================================  ==========  ===================================
+8 lanes                               21,000      15,040 (8 x 1,880)
+encoder and packer                    7,000       9,950
+selection                             7,000       11,796
+ingress, host write, page-buffer      7,000       8,978 (ingress 1,031, host write
+control, line registers                           4,581, page buffer 3,366)
+candidate unit                        3,000       3,872
+egress, slot map, control             3,000       8,182 (egress 4,581, control
+                                                  3,601)
+clock gates, reset tree               1,000       47 (44 clock gates, reset 3)
+cost store, macros and their                      72 (cost store 28, 19 macros and
+wrappers, top level                               8 wrapper cells, top level 17)
 hold buffers on macro inputs          2,000       counted after routing
-total                                 51,000      to be completed from the first synthesis
-====================================  ==========  =========================================
+total                                 51,000      57,937
+====================================  ==========  ===================================
 
-The flop count, and with it the chain length of section 6.4, is also to be
-completed from the first synthesis.
+The synthesized netlist holds 11,402 flops, 44 clock gates and the 19 macros,
+in 10,937 um2 of which 2,932 um2 is macros. Without the 2,000 hold buffers,
+which come only after routing, the estimate is 49,000 cells, and the
+synthesized logic is about 18% above it. The excess is mainly in the selection
+(+4,800, for the 64 accumulators, the ``best[]`` ring and the argmin stages),
+in the egress and control (+5,200) and in the encoder (+3,000, for its three
+line buffers), partly offset by the lanes (-6,000).
+
+The corrected estimate for the placed block is therefore about 58,000 logic
+cells, plus 2,000 to 3,000 hold buffers and the clock tree, about 62,000 in
+all. The placed counts are to be completed from placement.
 
 ================
 11. Verification
@@ -798,39 +895,130 @@ bit against the model. With host writes it checks that the page decompresses
 to the final content, and when no line was forced raw, it also checks the page
 bit for bit against the model applied to the final content with the candidates
 as they arrived. Every run ends with ``BENCH PASS`` or fails. Its runs are
-listed below.
+listed below, and more may be added.
 
-=====================  =======================================================
-Run                    Content
-=====================  =======================================================
-``+test=workload``     sustained pages at full rate with no stall and no host
-                       write, which prints ``FIGURE page_cycles N`` and gives
-                       the activity for power
-``+test=hostwrite``    writes in every phase, aligned with reads and with the
-                       end of SELECT, to closed, older and next pages, to 1, 4
-                       and 5 unfilled lines
-``+test=restart``      writes that cause one and two restarts and forced raw
-                       lines
-``+test=patterns``     zero, incompressible, duplicate and colliding lines,
-                       every scheme, pages with C = 1 to 4 after C = 64
-``+test=config``       configuration packets within and between pages, scheme
-                       masks, tags, egress stalls over the trailer
-``+test=reset``        reset in each phase, an access in the first cycle after
-                       it, and the first page after reset
-=====================  =======================================================
+=======================  =====================================================
+Run                      Content
+=======================  =====================================================
+``+test=workload``       8 pages at full rate with no stall and no host write,
+                         which prints ``FIGURE page_cycles N`` and gives the
+                         activity for power
+``+test=patterns``       zero, incompressible, duplicate and colliding lines,
+                         every scheme, pages with C = 1 to 4 after C = 64, the
+                         first page after reset, and a reset with the costs of
+                         64 candidates left in the cost store
+``+test=config``         scheme masks, tags and unknown register numbers,
+                         packets within FILL, tag changes between pages under
+                         egress stalls over the trailer
+``+test=backpressure``   egress ready 10% to 80% of the cycles and gaps in the
+                         ingress
+``+test=fill_writes``    writes to 1, 4 and 5 distinct unfilled lines and to a
+                         half-filled line, with partial and full byte enables,
+                         the fifth line waiting for an entry
+``+test=phase_writes``   writes in SCORE and SELECT, after the close, to older
+                         pages, and to the next page before its first data
+                         beat and while the ingress is held between pages
+``+test=restarts``       writes that cause one and two restarts and forced raw
+                         lines, and writes taken in the last cycle before a
+                         drain
+``+test=dirty_sweep``    a write to line 20 swept across the first scoring read
+                         of that line, checking the restart count and that the
+                         header delay changes at one offset only
+``+test=reset``          reset of 1 to 5 sampled edges in FILL with a write in
+                         flight, in SCORE, SELECT, the drain, the data and the
+                         stalled trailer, with a write waiting for the next
+                         page and when idle, then an access in the first cycle
+                         after it and the first page after reset
+``+test=random``         random pages, packets, writes to the last, open and
+                         next pages, and stalls on both sides, run with two
+                         seeds
+=======================  =====================================================
 
 11.2 Model of host writes
 -------------------------
 
-A Murphi model of host writes against the page phases runs with ``make
-model`` (rumur), outside CI. It holds a 2-line page, two pages in sequence, the
-write pipeline cycle by cycle with its early-write table, the dirty marks and
-the restart limit of 2. It checks that every accepted write is acknowledged
-once and in order, that every merged write reaches the egress page, that
-restarts stay bounded and that nothing deadlocks. It carries the data of a
-line as the identity of the last write to it, and it leaves out the byte
-enables, the compression and the costs, taking SELECT as a phase of fixed
-length. Each counterexample it finds becomes a testbench case.
+A cycle-level Murphi model of the host-write path runs with ``make model``
+(rumur), outside CI. One rule fires at each clock edge, and the ingress beat,
+the egress ready and one host write are chosen freely among the inputs that
+the block can take in that cycle. The model holds the page count and window,
+the ingress holding register, the page buffer with its filled flags, the
+early-write table, the ``read_seen`` and dirty marks, the scoring passes, the
+rescore sweep, SELECT, the drain and decision, the encoder reads, and the
+stages P, C and W with the commit and the acknowledge register. Each half of a
+line holds either the ingress data of a page or the identity of the last host
+write that covered it, and each cost entry holds the versions that its scoring
+read returned. The sizes below are the smallest at which the requests collide.
+
+=====================  ===========  ===========================================
+Size                   Value        Reason
+=====================  ===========  ===========================================
+lines                  2            four ingress beats of half a line
+byte enables           half lines   low half, high half or both, as the
+                                    ingress beats
+pages                  2            two pages in sequence
+scoring passes         2            the rescore order of each pass is reached
+restart limit          2            as in section 4.6
+early-write table      1 entry      with 2 lines a larger table can never be
+                                    full
+write budget           3            forcing a line raw needs one write for
+                                    each restart and one more
+=====================  ===========  ===========================================
+
+In every reachable state the model checks that the encoder reads the
+acknowledged content of each line, that a merged write lands only in the page
+it names and only while its window is open, and that a write to the open page
+accepted before the end of SELECT is merged. It also checks that the window
+never closes with a merged write in flight, that a line whose costs do not
+match its content is forced raw, that acknowledges come in acceptance order,
+one for each write and three cycles after acceptance unless the write waited,
+that restarts stay within 2, and that nothing deadlocks. Cover statements for
+the main cases (a commit at the edge of a scoring read of its line, a wait for
+an early-write entry, a second restart, a line forced raw) fail the run when
+they are not reached. The three runs below are each limited to 5 minutes on 2
+threads.
+
+========================  ================================  =========  ======
+Run                       Overrides                         States     Time
+========================  ================================  =========  ======
+``prc_host_write``        none                              2,637,157  86 s
+``prc_host_write_live``   write budget 2, liveness (every   154,704    38 s
+                          session can finish)
+``prc_host_write_pages``  5 pages, 1 pass, write budget 2,  347,718    19 s
+                          host at most one page before
+                          the open page
+========================  ================================  =========  ======
+
+``make model-bad`` shows that each of the broken rules below is caught, with
+its own error.
+
+=======  ================================  ===================================
+Variant  Broken rule                       Caught as
+=======  ================================  ===================================
+1        decision at the end of SELECT     merged write committed after the
+         without the drain                 window closed
+2        dirty mark decided when the       line scored on old data is not
+         write enters C                    forced raw
+3        classification ignores            merged write landed in another page
+         ``hw_page``
+4        a write to an unfilled line held  acknowledge later than three cycles
+         until the line fills
+5        ingress ignores the early-write   encoded line differs from the
+         mask                              acknowledged content
+6        a read at the commit edge does    line scored on old data is not
+         not mark the line dirty           forced raw
+=======  ================================  ===================================
+
+One more case, ``prc_host_write_page_alias``, breaks no rule of the block. It
+runs five pages with the host naming pages up to two before the open page, and
+shows that ``hw_page``, counted modulo 4, takes a write for a page three behind
+the page opening at its acceptance edge as a write for the next page. This is
+why the interface specification (section 7.2) bounds the age of the page that
+a write names.
+
+The model leaves out reset during a run (every run starts from reset),
+configuration packets, candidates, the selection arithmetic, the slot contents
+and trailer fields, byte enables finer than half a line, and gaps between the
+scoring passes. Each counterexample it finds becomes a testbench case.
 
 11.3 Sign-off and own checks
 ----------------------------
