@@ -84,6 +84,9 @@ module prc_tb;
     line_t       write_data [$];
     bit [63:0]   write_be [$];
     int          write_line [$];
+    int          write_commit [$];
+    int          hot_line     = -1;
+    int          delay_group  = -1;
     bit          expected_ready;
     beat_t       expected [$];
   endclass
@@ -126,6 +129,7 @@ module prc_tb;
   int          cycle     = 0;
   int          max_cycles = 400000;
   bit          trace      = 1'b0;
+  string       bench_fault = "";
 
   // Reset tracking: rst_n sampled low at edges reset_low .. reset_high-1.
   bit          rst_sampled_low = 1'b1;
@@ -163,12 +167,18 @@ module prc_tb;
   beat_t       prev_egr_data;
   bit          prev_egr_last;
   int          pages_checked   = 0;
+  int          egress_edges [$];
+  int          egress_stalls [$];
+  int          egress_stall_count = 0;
+  int          trailer_cycles  = 0;
+  int          trailers_timed  = 0;
   int          pages_exact     = 0;
   int          restart_pages [3] = '{0, 0, 0};
   int          forced_raw_lines = 0;
   int          worst_page_cycles = 0;
   int          last_page_restarts = 0;
   int          last_page_header_delay = 0;
+  int          group_delays [int][$];
   int          last_activity   = 0;
   int          ing_ready_rise  = -1;
   int          hw_ready_rise   = -1;
@@ -189,6 +199,8 @@ module prc_tb;
   int          write_stream_page = 0;
   int          write_stream_pct = 100;
   bit          write_stream_zero = 1'b0;
+  int          write_stream_line = -1;
+  line_t       write_stream_data;
 
   // ==========================================================================
   // Reporting
@@ -227,6 +239,29 @@ module prc_tb;
     return "";
   endfunction
 
+  // Lines coded raw with base 0 where the header's bases give a smaller slot
+  function automatic bit [63:0] forced_set(page_record record, const ref page_t content);
+    word_t     candidates [64];
+    word_t     bases [4];
+    int        base_count;
+    bit [63:0] forced;
+    page_t     ingress;
+    ingress    = record.ingress;
+    base_count = find_candidates(ingress, candidates);
+    if (base_count > 4) base_count = 4;
+    for (int r = 0; r < 4; r++) bases[r] = egress_beats[0][64*r +: 64];
+    forced = '0;
+    for (int l = 0; l < LINES; l++) begin
+      bit [20:0] entry;
+      int        base_index;
+      int        scheme;
+      entry = trailer_entry(egress_beats, l);
+      choose_encoding(content[l], bases, base_count, record.enable, base_index, scheme);
+      if (entry[4:2] == 0 && entry[1:0] == 0 && scheme != 0) forced[l] = 1'b1;
+    end
+    return forced;
+  endfunction
+
   function automatic void check_page(page_record record);
     page_t content;
     page_t ingress;
@@ -236,6 +271,9 @@ module prc_tb;
     int    restarts;
     int    cycles;
     int    forced_lines;
+    int    expected_restarts;
+    bit [63:0] late_lines;
+    bit [63:0] forced;
 
     if (record.beats != 128) begin
       fail($sformatf("page %0d left the egress after %0d data beats in", record.page_number, record.beats));
@@ -247,6 +285,7 @@ module prc_tb;
       return;
     end
     restarts = egress_beats[egress_beats.size() - 1][127:112];
+    if (bench_fault == "restart_count" && record.write_line.size() != 0) restarts++;
     ingress  = record.ingress;
     final_content(record, content);
 
@@ -264,6 +303,18 @@ module prc_tb;
       fault = check_encoding(egress_beats, content, ingress, record.enable, restarts == 2, forced_lines);
       if (fault != "") fail($sformatf("page %0d encoding: %s", record.page_number, fault));
 
+      // Commits up to the last FILL edge precede every scoring read, so
+      // they mark no line dirty. A hot line written through every SELECT
+      // run is dirty at each decision.
+      late_lines = '0;
+      foreach (record.write_commit[w])
+        if (record.write_commit[w] > record.last_edge) late_lines[record.write_line[w]] = 1'b1;
+      expected_restarts = -1;
+      if (late_lines == '0)        expected_restarts = 0;
+      if (record.hot_line >= 0)    expected_restarts = 2;
+      if (expected_restarts >= 0 && restarts != expected_restarts)
+        fail($sformatf("page %0d: %0d restarts, expected %0d", record.page_number, restarts, expected_restarts));
+
       // Below two restarts every dirty line was rescored, so the costs and
       // the picks describe the final content.
       if (restarts < 2) begin
@@ -274,6 +325,21 @@ module prc_tb;
         else pages_exact++;
       end else begin
         forced_raw_lines += forced_lines;
+        forced = forced_set(record, content);
+        if (bench_fault == "forced_line") late_lines = '0;
+        for (int l = 0; l < LINES; l++)
+          if (forced[l] && !late_lines[l])
+            fail($sformatf("page %0d: line %0d forced raw with no write committed after FILL", record.page_number, l));
+
+        // Every read of the hot line returns the same written data, so the
+        // picks are exact and only that line is forced raw.
+        if (record.hot_line >= 0) begin
+          compress_page(ingress, content, record.enable, record.tag, 2, 64'(1) << record.hot_line, expected);
+          fault = first_difference(egress_beats, expected);
+          if (fault != "") fail($sformatf("page %0d with hot line %0d differs from the model: %s",
+                                          record.page_number, record.hot_line, fault));
+          else pages_exact++;
+        end
       end
     end
 
@@ -282,9 +348,31 @@ module prc_tb;
     if (cycles > worst_page_cycles) worst_page_cycles = cycles;
     last_page_restarts     = restarts;
     last_page_header_delay = record.header_edge - record.last_edge;
+    if (record.delay_group >= 0) begin
+      if (bench_fault == "header_delay" && group_delays[record.delay_group].size() == 5) last_page_header_delay++;
+      group_delays[record.delay_group].push_back(last_page_header_delay);
+    end
     pages_checked++;
     if (trace) $display("cycle %0d: page %0d checked, %0d beats, %0d restarts, %0d cycles", cycle, record.page_number,
                         egress_beats.size(), restarts, cycles);
+  endfunction
+
+  // Trailer read-out: 64 slot-map reads and a few cycles of latency from the
+  // last data beat to the last trailer beat, when the egress never stalls.
+  localparam int TRAILER_CYCLES = 72;
+
+  function automatic void check_trailer_time();
+    int last_data;
+    int span;
+    last_data = egress_beats.size() - 1 - TRAILER_BEATS;
+    if (last_data < 1) return;
+    if (egress_stalls[egress_beats.size() - 1] != egress_stalls[last_data]) return;
+    span = egress_edges[egress_beats.size() - 1] - egress_edges[last_data];
+    if (bench_fault == "trailer_time") span += 8;
+    if (span > trailer_cycles) trailer_cycles = span;
+    trailers_timed++;
+    if (span > TRAILER_CYCLES)
+      fail($sformatf("trailer took %0d cycles after the last data beat, limit %0d", span, TRAILER_CYCLES));
   endfunction
 
   // Null checks are kept apart from field reads because Verilator does not
@@ -409,6 +497,7 @@ module prc_tb;
         record.write_line.push_back(write.line);
         record.write_data.push_back(write.data);
         record.write_be.push_back(write.be);
+        record.write_commit.push_back(cycle - 1);
       end
     end else begin
       acks_unmerged++;
@@ -430,6 +519,8 @@ module prc_tb;
     outstanding.delete();
     waiting_writes.delete();
     egress_beats.delete();
+    egress_edges.delete();
+    egress_stalls.delete();
     prev_egr_stalled = 1'b0;
   endfunction
 
@@ -560,16 +651,24 @@ module prc_tb;
         if (expected_pages[0].write_line.size() == 0) expect_clean_page(expected_pages[0]);
       end
     end
+    if (egr_valid && !egr_ready) egress_stall_count++;
     if (egr_valid && egr_ready) begin
       last_activity = cycle;
       egress_beats.push_back(egr_data);
+      egress_edges.push_back(cycle);
+      egress_stalls.push_back(egress_stall_count);
       if (egr_last) begin
+        check_trailer_time();
         if (expected_pages.size() == 0) fail("egress page with no page sent");
         else check_page(expected_pages.pop_front());
         egress_beats.delete();
+        egress_edges.delete();
+        egress_stalls.delete();
       end else if (egress_beats.size() > 1 + 128 + 6) begin
         fail("egress page longer than 135 beats without egr_last");
         egress_beats.delete();
+        egress_edges.delete();
+        egress_stalls.delete();
       end
     end
 
@@ -615,7 +714,9 @@ module prc_tb;
       write_fired = 1'b0;
     end
     if (!write_busy && write_queue.size() == 0 && write_stream && $urandom_range(99) < write_stream_pct) begin
-      if (write_stream_zero && $urandom_range(1) == 0)
+      if (write_stream_line >= 0)
+        write_queue.push_back('{write_stream_page % 4, write_stream_line, write_stream_data, '1});
+      else if (write_stream_zero && $urandom_range(1) == 0)
         write_queue.push_back('{write_stream_page % 4, $urandom_range(63), '0, '1});
       else
         write_queue.push_back('{write_stream_page % 4, $urandom_range(63), random_line(), random_be()});
@@ -803,6 +904,9 @@ module prc_tb;
     send_page(page);
     wait_idle();
     if (pages_checked != 18) fail($sformatf("%0d pages checked, 18 sent", pages_checked));
+
+    send_selection_pages();
+    if (pages_checked != 87) fail($sformatf("%0d pages checked, 87 sent", pages_checked));
   endtask
 
   task automatic run_config();
@@ -988,7 +1092,8 @@ module prc_tb;
       send_write(page_number, 20 + d, random_line(), random_be());
       wait_idle();
     end
-    if (restart_pages[2] < 2) fail("fewer than two pages with two restarts");
+    send_hot_line_pages();
+    if (restart_pages[2] < 6) fail("fewer than six pages with two restarts");
     if (restart_pages[1] < 1) fail("no page with one restart");
     if (drain_writes < 4) fail($sformatf("%0d writes taken in the last cycle before a drain", drain_writes));
     if (forced_raw_lines == 0) fail("no line was forced raw");
@@ -1135,14 +1240,120 @@ module prc_tb;
     if (pages_checked != 16 + extra) fail("random pages missing");
   endtask
 
+  // Directed selection pages, each with one merged write during FILL. The
+  // written line steps through all 64 lines, and the page must then finish
+  // with no restart.
+  int fill_write_count = 0;
+
+  task automatic send_page_with_fill_write(int group);
+    line_t data;
+    int    line;
+    line = (29 * fill_write_count + 63) % 64;
+    fill_write_count++;
+    data = page[line];
+    data[64 +: 8] = data[64 +: 8] ^ 8'h5a;
+    while (ingress_queue.size() > 0 || ingress_busy) step();
+    send_page(page);
+    wait_beats(4);
+    open_page.delay_group = group;
+    send_write(page_count - 1, line, data, (fill_write_count % 2 == 0) ? '1 : random_be());
+  endtask
+
+  // Pages of one candidate count with no dirty line take no rescore sweep,
+  // so their headers follow the last data beat after the same delay.
+  function automatic void check_group_delays();
+    foreach (group_delays[g])
+      foreach (group_delays[g][k])
+        if (group_delays[g][k] != group_delays[g][0]) begin
+          fail($sformatf("page group %0d: header delays differ: %p", g, group_delays[g]));
+          break;
+        end
+  endfunction
+
+  task automatic send_selection_pages();
+    int heavy [$];
+    int weight [$];
+    int ties [4][6] = '{'{55, 23, 39, 7, 60, 0}, '{53, 49, 57, 61, 12, 44}, '{54, 38, 22, 6, 1, 33},
+                        '{63, 62, 58, 50, 51, 20}};
+    int tie_weight [4][6] = '{'{9, 9, 8, 8, 7, 6}, '{9, 9, 9, 9, 4, 4}, '{10, 10, 10, 10, 5, 5},
+                              '{8, 8, 8, 8, 7, 3}};
+
+    // Buckets in threes: a bucket that fails to mark takes more candidates
+    for (int k = 0; k < 43; k++) begin
+      bucket_page(3 * k, page);
+      send_page_with_fill_write(3);
+    end
+
+    // Every candidate is picked in some round after the first, each round
+    // winner leads its argmin groups, with two lighter decoys
+    for (int k = 0; k < 22; k++) begin
+      heavy.delete();
+      weight.delete();
+      heavy.push_back((3 * k + 32) % 64);
+      for (int j = 0; j < 3; j++) heavy.push_back((3 * k + (j + k) % 3) % 64);
+      weight = '{10, 9, 8, 7};
+      for (int d = 0; d < 2; d++) begin
+        int decoy;
+        bit used;
+        decoy = (3 * k + ((d == 0) ? 7 : 45)) % 64;
+        used  = 1'b0;
+        foreach (heavy[h]) if (heavy[h] == decoy) used = 1'b1;
+        if (!used) begin
+          heavy.push_back(decoy);
+          weight.push_back(6 - d);
+        end
+      end
+      ranked_page(heavy, weight, page);
+      send_page_with_fill_write(64);
+    end
+
+    // Equal weights across argmin groups go to the lower index
+    for (int t = 0; t < 4; t++) begin
+      heavy.delete();
+      weight.delete();
+      for (int h = 0; h < 6; h++) begin
+        heavy.push_back(ties[t][h]);
+        weight.push_back(tie_weight[t][h]);
+      end
+      ranked_page(heavy, weight, page);
+      send_page_with_fill_write(64);
+    end
+    wait_idle();
+    check_group_delays();
+  endtask
+
+  // One line written with the same data from FILL to the close: two
+  // restarts and exactly that line forced raw. Every commit holds an ingress
+  // beat for a cycle, so the stream is kept light enough for FILL to finish.
+  task automatic send_hot_line_pages();
+    int hot [4] = '{1, 12, 45, 58};
+    foreach (hot[h]) begin
+      if (h % 2 == 0) scheme_page(page);
+      else            realistic_page(1 + h / 2, page);
+      send_page(page);
+      wait_beats(4);
+      open_page.hot_line = hot[h];
+      write_stream_page  = page_count - 1;
+      write_stream_line  = hot[h];
+      write_stream_data  = page[(hot[h] + 9) % 64];
+      write_stream_pct   = 30;
+      write_stream       = 1'b1;
+      wait_header();
+      write_stream       = 1'b0;
+      write_stream_line  = -1;
+      wait_idle();
+    end
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
 
   task automatic finish_run();
-    $display("pages %0d (exact %0d), restarts 0/1/2: %0d/%0d/%0d, forced raw lines %0d, writes %0d (merged %0d, unmerged %0d, latency checked %0d), drain writes %0d, worst page %0d cycles",
+    $display("pages %0d (exact %0d), restarts 0/1/2: %0d/%0d/%0d, forced raw lines %0d, writes %0d (merged %0d, unmerged %0d, latency checked %0d), drain writes %0d, worst page %0d cycles, worst trailer %0d cycles (%0d timed)",
              pages_checked, pages_exact, restart_pages[0], restart_pages[1], restart_pages[2], forced_raw_lines,
-             writes_accepted, acks_merged, acks_unmerged, acks_checked_latency, drain_writes, worst_page_cycles);
+             writes_accepted, acks_merged, acks_unmerged, acks_checked_latency, drain_writes, worst_page_cycles,
+             trailer_cycles, trailers_timed);
     if (errors == 0 && pages_checked > 0) $display("BENCH PASS");
     else begin
       $display("BENCH FAIL: %0d failures", errors);
@@ -1155,6 +1366,7 @@ module prc_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
+    void'($value$plusargs("fault=%s", bench_fault));
     void'($urandom(seed));
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
 

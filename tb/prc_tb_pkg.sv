@@ -195,6 +195,69 @@ package prc_tb_pkg;
     end
   endfunction
 
+  // Three candidates from three adjacent buckets. Later lines repeat a head
+  // segment or bring a different segment of the same bucket, so every
+  // bucket sees both a duplicate and a collision.
+  function automatic void bucket_page(int first_bucket, ref page_t page);
+    /*verilator no_inline_task*/
+    word_t heads [3];
+    word_t others [3];
+    for (int b = 0; b < 3; b++) begin
+      heads[b]  = word_in_bucket((first_bucket + b) % 128);
+      others[b] = word_in_bucket((first_bucket + b) % 128);
+      if (others[b] == heads[b]) others[b] = ~heads[b];
+    end
+    for (int l = 0; l < LINES; l++) begin
+      int    b;
+      word_t segment;
+      b = l % 3;
+      if (l < 3 || (l / 3) % 2 == 0) segment = heads[b];
+      else                           segment = others[b];
+      page[l] = with_first_segment(scheme_line(heads[b], 2 + $urandom_range(5)), segment);
+    end
+  endfunction
+
+  // 64 candidates with a ranked set of heavy candidates. Every line has its
+  // own bucket. A heavy candidate has non-zero high bytes, and weight[h]
+  // lines (its own among them) pass S8 D1 against it alone. The other first
+  // segments are small values, and unowned lines hold small values only, so
+  // they cost the same against every candidate. Picks follow the weights,
+  // ties to the lower index.
+  function automatic void ranked_page(const ref int heavy [$], const ref int weight [$], ref page_t page);
+    /*verilator no_inline_task*/
+    word_t segments [64];
+    int    owner [64];
+    int    pool [$];
+    for (int l = 0; l < LINES; l++) owner[l] = -1;
+    foreach (heavy[h]) owner[heavy[h]] = h;
+    for (int l = 0; l < LINES; l++) if (owner[l] < 0) pool.push_back(l);
+    pool.shuffle();
+    foreach (heavy[h])
+      for (int n = 1; n < weight[h]; n++) owner[pool.pop_front()] = h;
+
+    for (int l = 0; l < LINES; l++) begin
+      segments[l] = 64'(2 * l + 1);
+      foreach (heavy[h])
+        if (heavy[h] == l) begin
+          segments[l] = random_word();
+          for (int b = 1; b < 8; b++)
+            if (segments[l][8*b +: 8] == 8'h00) segments[l][8*b +: 8] = 8'(b * 17);
+          segments[l][6:0] = '0;
+          segments[l][6:0] = bucket_of(segments[l]) ^ 7'(2 * l + 1);
+        end
+    end
+
+    for (int l = 0; l < LINES; l++) begin
+      line_t line;
+      line[63:0] = segments[l];
+      for (int i = 1; i < 8; i++) begin
+        if (owner[l] >= 0) line[64*i +: 64] = {segments[heavy[owner[l]]][63:8], 8'($urandom())};
+        else               line[64*i +: 64] = 64'($urandom_range(255, 1));
+      end
+      page[l] = line;
+    end
+  endfunction
+
   // --------------------------------------------------------------------------
   // Model self-test
   // --------------------------------------------------------------------------
@@ -242,6 +305,9 @@ package prc_tb_pkg;
     word_t     candidates [64];
     bit [20:0] entry;
     beat_t     beat;
+    int        heavy [$];
+    int        weight [$];
+    int        picks [4];
 
     errors = 0;
 
@@ -329,6 +395,21 @@ package prc_tb_pkg;
     full_candidate_page(page);
     if (find_candidates(page, candidates) != 64) begin
       $display("BENCH FAIL: model full candidate page");
+      errors++;
+    end
+    for (int b = 0; b < 128; b += 61) begin
+      bucket_page(b, page);
+      if (find_candidates(page, candidates) != 3) begin
+        $display("BENCH FAIL: model bucket page %0d", b);
+        errors++;
+      end
+    end
+    heavy  = '{40, 9, 52, 17, 30};
+    weight = '{9, 8, 8, 6, 5};
+    ranked_page(heavy, weight, page);
+    if (find_candidates(page, candidates) != 64 || select_bases(page, candidates, 64, 8'hff, picks) != 4
+        || picks[0] != 40 || picks[1] != 9 || picks[2] != 52 || picks[3] != 17) begin
+      $display("BENCH FAIL: model ranked page picks %p", picks);
       errors++;
     end
     collision_page(page);

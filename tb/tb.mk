@@ -44,3 +44,25 @@ build/tb/obj/prc_tb: $(TB_DESIGN) $(TB_SOURCES)
 bench: SHELL := /bin/bash
 bench: build/tb/obj/prc_tb
 	$(call tb_run_all,build/tb/obj/prc_tb,build/tb/logs)
+
+# ----------------------------------------------------------------------------
+# Bench checks on faulted observations
+# ----------------------------------------------------------------------------
+
+# Every case must end in BENCH FAIL with its expected text.
+.PHONY: bench-faults
+bench-faults: SHELL := /bin/bash
+bench-faults: build/tb/obj/prc_tb
+	@mkdir -p build/tb/faults
+	@status=0; \
+	while IFS=$$'\t' read -r args fault message; do \
+	  case "$$args" in ''|'#'*) continue ;; esac; \
+	  log=build/tb/faults/$$fault.log; \
+	  build/tb/obj/prc_tb $$args +fault=$$fault +period_ns=$(TB_PERIOD) > $$log 2>&1; \
+	  if grep -q "BENCH FAIL.*$$message" $$log && ! grep -q '^BENCH PASS' $$log; then \
+	    printf '%-16s failed as expected\n' "$$fault"; \
+	  else \
+	    printf '%-16s NOT DETECTED\n' "$$fault"; status=1; \
+	  fi; \
+	done < tests/cases/prc_bench_faults.tsv; \
+	exit $$status
