@@ -13,6 +13,7 @@ all: place
 include tb/tb.mk
 include model/murphi/model.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 # ----------------------------------------------------------------------------
 # Checks run on every landing

@@ -241,12 +241,17 @@ module prc_control (
   end
 
   always_ff @(posedge clk) begin
-    if (start_page | capture) read_pass <= 4'd0;
-    else if (pass_start)      read_pass <= read_pass + 4'd1;
+    if (rst | start_page | capture) read_pass <= 4'd0;
+    else if (pass_start)            read_pass <= read_pass + 4'd1;
   end
 
+  // The counters are reset although every pass loads them: a counter that
+  // feeds its own next state stays unknown in four-state gate simulation.
   always_ff @(posedge clk) begin
-    if (pass_start) begin
+    if (rst) begin
+      current_pass <= 3'd0;
+      line_counter <= 6'd0;
+    end else if (pass_start) begin
       current_pass <= read_pass[2:0];
       line_counter <= 6'd0;
     end else if (reading) begin

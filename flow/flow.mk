@@ -1,0 +1,136 @@
+# ============================================================================
+# flow.mk                       Synthesis to placement through ORFS
+# ============================================================================
+
+PRC_FLOW_SRC    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PRC_REPO        := $(abspath $(PRC_FLOW_SRC)/..)
+
+# Every tool takes PRC_CORES threads.
+FLOW_HOME       ?= /opt/orfs/flow
+PRC_FLOW_DIR    ?= build/flow
+PRC_DESIGN_JSON ?= design.json
+PRC_PICTURE     ?= build/prc_layout.png
+PRC_CORES       ?= 8
+
+PRC_WORK        := $(abspath $(PRC_FLOW_DIR))
+PRC_RESULTS     := $(PRC_WORK)/results/asap7/prc/base
+PRC_LOGS        := $(PRC_WORK)/logs/asap7/prc/base
+PRC_REPORTS     := $(PRC_WORK)/reports/asap7/prc/base
+PRC_STAMPS      := $(PRC_WORK)/stamps
+PRC_JSON_PATH   := $(abspath $(PRC_DESIGN_JSON))
+
+# The platform sets DONT_USE_CELLS after the design's config.mk, so the full
+# list goes on the command line. DFFHQx4 has no scan twin, and the flops are
+# swapped to SDFH after the floorplan.
+PRC_DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+PRC_ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(PRC_FLOW_SRC)/config.mk \
+	WORK_HOME=$(PRC_WORK) \
+	$(if $(PRC_UTILIZATION),PRC_UTILIZATION=$(PRC_UTILIZATION)) \
+	PRC_DESIGN_JSON=$(PRC_JSON_PATH) \
+	NUM_CORES=$(PRC_CORES) \
+	DONT_USE_CELLS='$(PRC_DONT_USE)'
+
+PRC_OPENROAD = env TMPDIR=/tmp openroad -no_init -no_splash -threads $(PRC_CORES) -exit
+
+PLACED_ODB := $(PRC_FLOW_DIR)/results/asap7/prc/base/3_place.odb
+
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# Each stage depends on a stamp that holds the hash of its inputs' content.
+# The stamp is rewritten only when that hash changes, so a touched file with
+# the same content starts nothing, and an edited one restarts its stage.
+# Each stage hashes config.mk only up to the section of the next stage, so
+# that a change of later settings does not start it again.
+PRC_RTL_FILES         := $(addprefix $(PRC_REPO)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PRC_JSON_PATH) 2>/dev/null))
+PRC_SYNTH_SETTINGS     = sed '/^\# Floorplan$$/,$$d' $(PRC_FLOW_SRC)/config.mk;
+PRC_FLOORPLAN_SETTINGS = sed '/^\# Placement$$/,$$d' $(PRC_FLOW_SRC)/config.mk;
+
+PRC_SYNTH_IN     = $(PRC_JSON_PATH) $(PRC_RTL_FILES) $(PRC_REPO)/constraints/prc_func.sdc
+PRC_FLOORPLAN_IN = $(PRC_STAMPS)/synth.sha $(PRC_FLOW_SRC)/hw_pin_order.txt \
+                   $(addprefix $(PRC_FLOW_SRC)/scripts/,outline.tcl post_floorplan.tcl notch.tcl \
+                     pins.tcl scan_swap.tcl macros.tcl short_rows.tcl pdn.tcl power_sources.tcl)
+PRC_PLACE_IN     = $(PRC_STAMPS)/floorplan.sha $(PRC_FLOW_SRC)/config.mk \
+                   $(addprefix $(PRC_FLOW_SRC)/scripts/,scan_stitch.tcl scan_enable.tcl report_place.tcl)
+
+define prc_stamp
+	@mkdir -p $(PRC_STAMPS)
+	@{ echo '$(PRC_DONT_USE) $(PRC_UTILIZATION)'; $(2) cat $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+.PHONY: prc-stamp-always
+prc-stamp-always:
+
+$(PRC_STAMPS)/synth.sha: prc-stamp-always
+	$(call prc_stamp,$(PRC_SYNTH_IN),$(PRC_SYNTH_SETTINGS))
+
+$(PRC_STAMPS)/floorplan.sha: $(PRC_STAMPS)/synth.sha prc-stamp-always
+	$(call prc_stamp,$(PRC_FLOORPLAN_IN),$(PRC_FLOORPLAN_SETTINGS))
+
+$(PRC_STAMPS)/place.sha: $(PRC_STAMPS)/floorplan.sha prc-stamp-always
+	$(call prc_stamp,$(PRC_PLACE_IN))
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+$(PRC_RESULTS)/1_synth.odb: $(PRC_STAMPS)/synth.sha
+	$(PRC_ORFS) clean_synth
+	$(PRC_ORFS) do-yosys-canonicalize do-yosys do-1_synth do-synth-report
+
+$(PRC_RESULTS)/2_floorplan.odb: $(PRC_STAMPS)/floorplan.sha $(PRC_RESULTS)/1_synth.odb
+	$(PRC_ORFS) clean_floorplan
+	$(PRC_ORFS) do-floorplan
+
+$(PRC_RESULTS)/3_place.odb: $(PRC_STAMPS)/place.sha $(PRC_RESULTS)/2_floorplan.odb
+	$(PRC_ORFS) clean_place
+	$(PRC_ORFS) do-place
+	$(PRC_ORFS) run RUN_SCRIPT=$(PRC_FLOW_SRC)/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_prc_report
+
+.PHONY: synth floorplan place
+synth: $(PRC_RESULTS)/1_synth.odb
+floorplan: $(PRC_RESULTS)/2_floorplan.odb
+place: $(PRC_RESULTS)/3_place.odb
+
+# ----------------------------------------------------------------------------
+# Reports and checks
+# ----------------------------------------------------------------------------
+
+.PHONY: place-report layout-picture check-floorplan check-floorplan-bad
+
+place-report: $(PRC_RESULTS)/3_place.odb
+	$(PRC_ORFS) run RUN_SCRIPT=$(PRC_FLOW_SRC)/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_prc_report
+
+# The placed database is dumped as text, which KLayout draws without a display.
+layout-picture: $(PRC_RESULTS)/3_place.odb
+	env PRC_ODB=$< PRC_DUMP=$(PRC_REPORTS)/3_prc_layout.txt \
+	    $(PRC_OPENROAD) $(PRC_FLOW_SRC)/scripts/layout_dump.tcl
+	klayout -zz -r $(PRC_FLOW_SRC)/scripts/layout_picture.py \
+	    -rd dump_file=$(PRC_REPORTS)/3_prc_layout.txt -rd png_file=$(abspath $(PRC_PICTURE))
+
+PRC_CHECK     = env CHECK_ODB=$(PRC_RESULTS)/3_place.odb CHECK_PIN_ORDER=$(PRC_FLOW_SRC)/hw_pin_order.txt
+PRC_CHECK_RUN = openroad -no_init -no_splash -threads 1 -exit $(PRC_REPO)/scripts/check_floorplan.tcl
+
+check-floorplan: $(PRC_RESULTS)/3_place.odb
+	$(PRC_CHECK) CHECK_SETTINGS=$(PRC_FLOW_SRC)/config.mk $(PRC_CHECK_RUN)
+
+# The bad case lets signals onto M8, turns a page macro R180, puts a cell in
+# the notch and moves an egress pin to the west edge. The check must fail,
+# and for those reasons.
+check-floorplan-bad: $(PRC_RESULTS)/3_place.odb
+	@mkdir -p $(PRC_WORK)/checks
+	$(PRC_CHECK) CHECK_SETTINGS=$(PRC_REPO)/tests/cases/floorplan_bad/config.mk \
+	    CHECK_EDIT=$(PRC_REPO)/tests/cases/floorplan_bad/edit.tcl $(PRC_CHECK_RUN) \
+	    > $(PRC_WORK)/checks/floorplan_bad.log 2>&1; \
+	    status=$$?; cat $(PRC_WORK)/checks/floorplan_bad.log; \
+	    test $$status -ne 0 || { echo "check-floorplan-bad: the check passed a bad floorplan"; exit 1; }
+	grep -q "FAIL: settings: MAX_ROUTING_LAYER is 'M8'" $(PRC_WORK)/checks/floorplan_bad.log
+	grep -q "FAIL: macros: .* is R180" $(PRC_WORK)/checks/floorplan_bad.log
+	grep -q "FAIL: notch: .*cell" $(PRC_WORK)/checks/floorplan_bad.log
+	grep -q "FAIL: pins: egr_data\[0\] is on the west edge" $(PRC_WORK)/checks/floorplan_bad.log
+	@echo "check-floorplan-bad: the check refused the bad floorplan as expected"
