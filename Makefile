@@ -5,6 +5,7 @@
 SHELL          := /bin/bash
 export TMPDIR  := /tmp
 SIGNOFF_CONFIG := signoff/prc.toml
+SIGNOFF_JOBS   ?= 8
 
 .PHONY: all ci signoff-function signoff-early signoff lint
 
@@ -22,10 +23,10 @@ include scripts/checks.mk
 ci: signoff-function place signoff-early check-floorplan check-floorplan-bad
 
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 signoff-early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) -j $(SIGNOFF_JOBS) --out build/signoff/early
 
 # ----------------------------------------------------------------------------
 # Full sign-off, outside CI
