@@ -1,0 +1,24 @@
+.. ============================================================================
+.. runs.rst                     Table of implementation runs
+.. ============================================================================
+
+####
+Runs
+####
+
+Every run that decided something is listed below, with a record of its own.
+Timing is at SS, 0.63 V, 100 C, with the aged derates, OCV and 27 ps of
+setup uncertainty, and ideal clocks before the tree is built. Hold before the
+tree is not meaningful and is marked as such.
+
+====  ===========  ========  =========  =======  ========  ========  =====  ==========  =======  ====================
+Run   Stage        RTL       WNS (ps)   TNS      Hold      Overflow  DRC    Area (um2)  Cells    Record
+====  ===========  ========  =========  =======  ========  ========  =====  ==========  =======  ====================
+R1    synthesis    f2a1458   n/a        n/a      n/a       n/a       n/a    10,937      57,937   r01_first_synthesis
+R2    placement    f2a1458   +18.3      0        pre-CTS   19%*      n/a    n/r         n/r      r02_placement
+R3    placement    465a2ac   +2.1       0        pre-CTS   19%*      n/a    12,857      66,148   r02_placement
+====  ===========  ========  =========  =======  ========  ========  =====  ==========  =======  ====================
+
+Area at placement counts standard cells and macros. An asterisk marks the
+routing overflow that global placement estimates (share of congested tiles),
+not a global-route result. "n/r" marks a figure that was not kept.
