@@ -78,7 +78,11 @@ scan shift                      100 MHz (10 ns), in the ``shift`` mode
 The SS cell derate is the 5% OCV times the 8% aging of the long-life grade
 (1.05 x 1.08). The macros have a typical view only, so they take a further 10%
 at every corner (1.10 x 1.05 x 1.08 = 1.247 at SS), on their setup and hold
-checks too.
+checks too. The timer applies the early check derate to hold requirements, so
+0.855 there would shrink every macro hold check by 15%. The macros' check
+derate is therefore the late value in both directions (1.247 at SS, 1.155
+elsewhere), which lengthens the hold requirement instead, and the early 0.855
+applies to their clock-to-output delay only.
 
 2.2 Port budgets
 ----------------
@@ -598,8 +602,10 @@ Scan is full. Synthesis maps the registers to plain flops that have a scan
 twin, and a script swaps each for its ``SDFHx*`` twin at the floorplan stage.
 The kit's scan flops have no asynchronous reset and only a QN output, which the
 synchronous reset of the design allows. A second script stitches 16 chains
-by placement after global placement. With the 11,402 flops of the first
-synthesis, each chain holds about 713 flops. The RTL declares ``scan_in`` and
+by placement after global placement. The first synthesis has 11,402 flops,
+of which 370 drive nothing at the top (the scheme and match outputs of lanes 4
+to 7, which hierarchical synthesis keeps) and are removed at the floorplan, so
+11,032 flops are swapped and the chains hold 689 or 690 flops each (run R3). The RTL declares ``scan_in`` and
 ``scan_out`` (tied 0) for the stitching. The ``shift`` mode runs at 100 MHz
 with ``scan_en`` high, which also opens every clock gate through its test
 enable. In ``func``, ``scan_en`` is held at 0.
@@ -611,10 +617,12 @@ enable. In ``func``, ``scan_en`` is held at 0.
 7.1 Outline
 -----------
 
-The core is an L of about 150 x 150 um with a notch of 0.40W x 0.45H (60 x
-67.5 um) at the northeast corner. The notch holds the channel's write-data
-buffer and holds no cells, rows, pins or wires of this block. The inner corner
-is at (0.6W, 0.55H), that is (90, 82.5) um from the southwest corner. Section
+The die is an L-shaped polygon of 172.8 x 172.8 um with a notch of 0.40W x
+0.45H (69.1 x 77.8 um) at the northeast corner. The notch holds the channel's
+write-data buffer and holds no cells, rows, pins or wires of this block. The
+inner corner is at (103.68, 95.04) um from the southwest corner. OpenROAD takes
+the polygon as the die, so rows are made only inside the L, and the flow adds a
+hard placement blockage and obstructions on every layer over the notch. Section
 9.1 derives the size, which is fixed at RTL freeze from the synthesized area.
 
 7.2 Regions
@@ -662,7 +670,8 @@ has its pins on M4 along its west edge, so each macro is placed in orientation
 R0 or MY with its pin edge facing the logic it serves. A channel of at least
 6 um is kept in front of every pin edge. The page macros form two 2 x 2 blocks
 at the inner corner, and the cost macros form two columns of 4 between the
-lanes and the selection unit. The candidate macro stands between the ingress
+lanes and the selection unit, both columns facing east (MY) toward the
+selection unit, which reads the 192-bit cost row. The candidate macro stands between the ingress
 and the lanes, and the two slot-map macros stand in the south band beside the
 egress registers. Section 9.4 checks the fit.
 
@@ -722,10 +731,18 @@ cells near 0.08 um2 (between ``NAND2xp5`` and ``XOR2xp5``).
 
 The first synthesis, Yosys at SS, gives 10,937 um2, of which 2,932 um2 is the
 Liberty area of the macros, so the cells take about 8,005 um2 (0.138 um2 a
-cell) against the 6,120 um2 assumed. In the 150 x 150 um outline this is a
-utilization of about 60% before hold buffers and the clock tree. The cell term
-is replaced by the placed cell area, and the outline is fixed then (to be
-completed from placement).
+cell) against the 6,120 um2 assumed. In a 150 x 150 um outline this would be a
+utilization of about 60% before hold buffers and the clock tree, so the flow
+sizes the outline from the synthesized netlist instead (``flow/scripts/outline.tcl``):
+
+* cells 8,064 um2, with 831 um2 for the growth of the SDFH swap
+* cells and macros: 8,064 + 831 + 3,059 = 11,954 um2
+* core at 50% utilization: 23,908 um2
+* bounding square: 23,908 / 0.82 = 29,156 um2, so W = H = 170.8 um, rounded up
+  to the placement grid at 172.8 um, which gives an L-shaped core of 23,743 um2
+
+After placement the utilization is 54.1% (run R3). The outline is fixed at RTL
+freeze from the frozen netlist.
 
 9.2 Cycle budget
 ----------------
