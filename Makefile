@@ -15,6 +15,7 @@ include tb/tb.mk
 include model/murphi/model.mk
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/own_checks.mk
 
 # ----------------------------------------------------------------------------
 # Checks run on every landing

@@ -1,0 +1,93 @@
+# ============================================================================
+# own_checks.mk                 Derate, Vt mix and power source checks
+# ============================================================================
+
+OWN_CHECKS_DIR := build/own-checks
+OWN_OPENROAD   := openroad -no_init -no_splash -threads 2 -exit
+
+SIGNOFF_OUT   ?= build/signoff/prc
+VT_ODB        ?= build/flow/results/asap7/prc/base/6_final.odb
+POWER_ODB     ?= build/flow/results/asap7/prc/base/6_final.odb
+POWER_SOURCES ?= signoff/prc.toml
+
+POWER_STRAPS  := $(OWN_CHECKS_DIR)/power/straps.txt
+VT_BAD_ODB    := $(OWN_CHECKS_DIR)/vt_mix/bad.odb
+
+.PHONY: check-derates check-derates-bad check-vt-mix check-vt-mix-bad \
+        check-power-sources check-power-sources-bad own-power-straps
+
+# ----------------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------------
+
+check-derates:
+	python3 scripts/check_derates.py $(SIGNOFF_OUT)
+
+# The func/SS constraints lose the 8% aging on the late cell derate.
+check-derates-bad:
+	@mkdir -p $(OWN_CHECKS_DIR)
+	@python3 scripts/check_derates.py --scenario func/SS tests/cases/derates_bad/effective.sdc \
+	    > $(OWN_CHECKS_DIR)/derates_bad.log 2>&1; \
+	    status=$$?; cat $(OWN_CHECKS_DIR)/derates_bad.log; \
+	    test $$status -ne 0 || { echo "check-derates-bad: the check passed the bad constraints"; exit 1; }
+	@grep -q "^FAIL: derates: func/SS: late cell_delay is 1.050000, the specification's is 1.134$$" \
+	    $(OWN_CHECKS_DIR)/derates_bad.log \
+	    || { echo "check-derates-bad: no miss on the SS late cell derate"; exit 1; }
+	@test "$$(grep -c '^FAIL:' $(OWN_CHECKS_DIR)/derates_bad.log)" -eq 1 \
+	    || { echo "check-derates-bad: the check failed for another reason as well"; exit 1; }
+	@echo "check-derates-bad: the check refused the bad constraints as expected"
+
+# ----------------------------------------------------------------------------
+# Threshold voltage mix
+# ----------------------------------------------------------------------------
+
+check-vt-mix:
+	env VT_MIX_ODB=$(VT_ODB) $(OWN_OPENROAD) scripts/check_vt_mix.tcl
+
+# The edit works on a copy under build/own-checks and swaps cells to their
+# SLVT twins until 40% of them are SLVT.
+check-vt-mix-bad:
+	@rm -f $(VT_BAD_ODB)
+	env VT_EDIT_IN=$(VT_ODB) VT_EDIT_OUT=$(VT_BAD_ODB) $(OWN_OPENROAD) tests/cases/vt_mix_bad/edit.tcl
+	@env VT_MIX_ODB=$(VT_BAD_ODB) $(OWN_OPENROAD) scripts/check_vt_mix.tcl \
+	    > $(OWN_CHECKS_DIR)/vt_mix_bad.log 2>&1; \
+	    status=$$?; cat $(OWN_CHECKS_DIR)/vt_mix_bad.log; \
+	    test $$status -ne 0 || { echo "check-vt-mix-bad: the check passed the bad database"; exit 1; }
+	@grep -q "^FAIL: vt-mix: SLVT is [0-9.]*% of [0-9]* cells ([0-9]*), above 35%$$" \
+	    $(OWN_CHECKS_DIR)/vt_mix_bad.log \
+	    || { echo "check-vt-mix-bad: no miss on the SLVT share"; exit 1; }
+	@rm -f $(VT_BAD_ODB)
+	@echo "check-vt-mix-bad: the check refused the bad database as expected"
+
+# ----------------------------------------------------------------------------
+# Power sources
+# ----------------------------------------------------------------------------
+
+# The strap list is written again on every run, so that a check never reads
+# one left from an older database.
+own-power-straps:
+	@rm -f $(POWER_STRAPS)
+	env STRAPS_ODB=$(POWER_ODB) STRAPS_OUT=$(POWER_STRAPS) $(OWN_OPENROAD) scripts/power_straps.tcl
+
+check-power-sources: own-power-straps
+	python3 scripts/check_power_sources.py $(POWER_STRAPS) --sources $(POWER_SOURCES)
+
+# One VDD point is 40 um above its neighbour and one VSS point is off its
+# strap. Each also leaves its grid position unfed, which the check reports.
+check-power-sources-bad: own-power-straps
+	@python3 scripts/check_power_sources.py $(POWER_STRAPS) --sources tests/cases/power_sources_bad/sources.toml \
+	    > $(OWN_CHECKS_DIR)/power_sources_bad.log 2>&1; \
+	    status=$$?; cat $(OWN_CHECKS_DIR)/power_sources_bad.log; \
+	    test $$status -ne 0 || { echo "check-power-sources-bad: the check passed the bad sources"; exit 1; }
+	@grep -q "^FAIL: power-sources: VDD (30.080, 65.000) is off the 50 um grid, .* 40.000 um from the next point" \
+	    $(OWN_CHECKS_DIR)/power_sources_bad.log \
+	    || { echo "check-power-sources-bad: no miss on the 40 um pitch"; exit 1; }
+	@grep -q "^FAIL: power-sources: VSS (81.000, 25.000) is on no M9 strap of VSS" \
+	    $(OWN_CHECKS_DIR)/power_sources_bad.log \
+	    || { echo "check-power-sources-bad: no miss on the point off its strap"; exit 1; }
+	@! grep "^FAIL:" $(OWN_CHECKS_DIR)/power_sources_bad.log \
+	    | grep -v -e "VDD (30.080, 65.000)" -e "VSS (81.000, 25.000)" \
+	        -e "VDD has no point at the grid position (25.000, 75.000)" \
+	        -e "VSS has no point at the grid position (75.000, 25.000)" \
+	    || { echo "check-power-sources-bad: the check failed for another reason as well"; exit 1; }
+	@echo "check-power-sources-bad: the check refused the bad sources as expected"
