@@ -1041,22 +1041,33 @@ scoring passes. Each counterexample it finds becomes a testbench case.
 ----------------------------
 
 Sign-off is the installed ``signoff`` command with ``signoff/prc.toml``. CI
-runs ``signoff run --only lock,design,bench``, the early check on the placed
-database, and the flow through global placement, and ``make signoff`` runs the
-whole flow and the command outside CI. The project's own scripts cover what
-the command does not measure, as listed below.
+runs ``signoff run --only lock,design,bench,mutants,coverage``, the flow
+through global placement, the early check on the placed database and the
+floorplan check. ``make signoff`` runs the whole command outside CI. The
+project's own scripts cover what the command does not measure, as listed
+below with their make targets.
 
-====================================  ==========================================
-Own check                             Target
-====================================  ==========================================
-scan shift simulation                 a pattern shifts through every chain
-four-state reset simulation (Icarus)  no control output unknown after reset
-Vt mix                                SLVT at most 35% of the cells
-aging derates in the constraints      cells 1.134 and macros 1.247 at SS
-clock-trunk wire length by layer      all trunk wire on M6 and M7
-floorplan and scan targets (CI)       utilization, keep-outs, pin sides, macro
-                                      orientation, chains, routing layers
-====================================  ==========================================
+====================================  ==========================================  ========================
+Own check                             Target                                      Make target
+====================================  ==========================================  ========================
+floorplan and scan targets (CI)       utilization, keep-outs, notch, pin sides,   ``check-floorplan``
+                                      macro orientation, chains, routing layers
+four-state reset simulation (Icarus)  no control output unknown after reset,      ``xprop``
+                                      on the RTL, the synthesized and the placed
+                                      netlists
+scan shift simulation                 a pattern shifts through every chain, with  ``scan-shift``
+                                      the traced length and polarity
+aging derates in the constraints      the derates of section 2.1 in every mode    ``check-derates``
+                                      and corner, as sign-off reads them
+Vt mix                                SLVT at most 35% of the logic cells         ``check-vt-mix``
+power sources                         M9 feed points on their own straps at a     ``check-power-sources``
+                                      50 um pitch, none in the notch
+clock-trunk wire length by layer      all trunk wire on M6 and M7                 ``clock-trunk-report``
+====================================  ==========================================  ========================
 
 Each own check is shown to fail once on a bad input kept under
-``tests/cases/``. A check that cannot run fails.
+``tests/cases/``, by a target of the same name with ``-bad`` appended. A check
+that cannot run fails. In the four-state simulation ``scan_out`` is not
+judged, because each chain ends on a data register without reset and the pin
+is read only while ``scan_en`` is high. The block is flat, so the flat-timing
+script that a hierarchy needs has nothing to add here.

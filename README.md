@@ -53,7 +53,7 @@ The test command, which CI runs, is
 
     bash .ci/run
 
-It calls `make ci`: `signoff run --only lock,design,bench,mutants`, synthesis
+It calls `make ci`: `signoff run --only lock,design,bench,mutants,coverage`, synthesis
 through global placement, `signoff run --early` on the placed database, and
 the floorplan and scan check with its failing case. From a fresh clone with
 an empty HOME at 6 threads it took 47 minutes (the function checks 6.5, the
