@@ -7,7 +7,7 @@ package prc_tb_pkg;
   import prc_model_pkg::*;
 
   // --------------------------------------------------------------------------
-  // Random helpers
+  // Random functions
   // --------------------------------------------------------------------------
 
   function automatic word_t random_word();

@@ -106,7 +106,7 @@ var
   expected        : array [PageIndex] of array [LineIndex] of LineData;
 
 -- ----------------------------------------------------------------------------
--- Helpers
+-- Functions
 -- ----------------------------------------------------------------------------
 
 function Covers(enable : Enable; half : HalfIndex) : boolean;
