@@ -84,14 +84,12 @@ export PRE_RESIZE_TCL         = $(PRC_SCRIPTS)/scan_enable.tcl
 export PRC_SCAN_CHAINS        = 16
 
 # ----------------------------------------------------------------------------
-# Clock tree and routing
+# Routing layers
 # ----------------------------------------------------------------------------
 
-# Port budgets follow the built tree, so the SDC is read again after it and
-# timing is repaired there.
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(PRC_SCRIPTS)/cts_repair.tcl
-export PRC_SDC_FILE           = $(PRC_ROOT)/constraints/prc_func.sdc
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7
-export HOLD_SLACK_MARGIN      = 10
+
+# Clock tree, routing and finishing are set in backend.mk, which the
+# placement stamp does not hash.
+include $(PRC_ROOT)/flow/backend.mk

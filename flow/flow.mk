@@ -1,5 +1,5 @@
 # ============================================================================
-# flow.mk                       Synthesis to placement through ORFS
+# flow.mk                       Synthesis to GDS through ORFS
 # ============================================================================
 
 PRC_FLOW_SRC    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
@@ -57,6 +57,18 @@ PRC_FLOORPLAN_IN = $(PRC_STAMPS)/synth.sha $(PRC_FLOW_SRC)/hw_pin_order.txt \
 PRC_PLACE_IN     = $(PRC_STAMPS)/floorplan.sha $(PRC_FLOW_SRC)/config.mk \
                    $(addprefix $(PRC_FLOW_SRC)/scripts/,scan_stitch.tcl scan_enable.tcl report_place.tcl)
 
+# The back end's settings are in backend.mk, hashed by section like config.mk.
+PRC_CTS_SETTINGS   = sed '/^\# Global route$$/,$$d' $(PRC_FLOW_SRC)/backend.mk;
+PRC_GRT_SETTINGS   = sed '/^\# Detailed route$$/,$$d' $(PRC_FLOW_SRC)/backend.mk;
+PRC_ROUTE_SETTINGS = sed '/^\# Finishing$$/,$$d' $(PRC_FLOW_SRC)/backend.mk;
+
+PRC_CTS_IN       = $(PRC_STAMPS)/place.sha $(PRC_REPO)/constraints/prc_func.sdc \
+                   $(addprefix $(PRC_FLOW_SRC)/scripts/,cts_detach.tcl cts_macro_clocks.tcl cts_repair.tcl)
+PRC_GRT_IN       = $(PRC_STAMPS)/cts.sha $(PRC_FLOW_SRC)/scripts/grt_layers.tcl
+PRC_ROUTE_IN     = $(PRC_STAMPS)/grt.sha
+PRC_FINAL_IN     = $(PRC_STAMPS)/route.sha $(PRC_FLOW_SRC)/backend.mk \
+                   $(addprefix $(PRC_FLOW_SRC)/scripts/,final_layer_rc.tcl final_figures.tcl)
+
 define prc_stamp
 	@mkdir -p $(PRC_STAMPS)
 	@{ echo '$(PRC_DONT_USE) $(PRC_UTILIZATION)'; $(2) cat $(1); } | sha256sum > $@.new
@@ -75,6 +87,18 @@ $(PRC_STAMPS)/floorplan.sha: $(PRC_STAMPS)/synth.sha prc-stamp-always
 $(PRC_STAMPS)/place.sha: $(PRC_STAMPS)/floorplan.sha prc-stamp-always
 	$(call prc_stamp,$(PRC_PLACE_IN))
 
+$(PRC_STAMPS)/cts.sha: $(PRC_STAMPS)/place.sha prc-stamp-always
+	$(call prc_stamp,$(PRC_CTS_IN),$(PRC_CTS_SETTINGS))
+
+$(PRC_STAMPS)/grt.sha: $(PRC_STAMPS)/cts.sha prc-stamp-always
+	$(call prc_stamp,$(PRC_GRT_IN),$(PRC_GRT_SETTINGS))
+
+$(PRC_STAMPS)/route.sha: $(PRC_STAMPS)/grt.sha prc-stamp-always
+	$(call prc_stamp,$(PRC_ROUTE_IN),$(PRC_ROUTE_SETTINGS))
+
+$(PRC_STAMPS)/final.sha: $(PRC_STAMPS)/route.sha prc-stamp-always
+	$(call prc_stamp,$(PRC_FINAL_IN))
+
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
@@ -92,16 +116,40 @@ $(PRC_RESULTS)/3_place.odb: $(PRC_STAMPS)/place.sha $(PRC_RESULTS)/2_floorplan.o
 	$(PRC_ORFS) do-place
 	$(PRC_ORFS) run RUN_SCRIPT=$(PRC_FLOW_SRC)/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_prc_report
 
-.PHONY: synth floorplan place
+$(PRC_RESULTS)/4_cts.odb: $(PRC_STAMPS)/cts.sha $(PRC_RESULTS)/3_place.odb
+	$(PRC_ORFS) clean_cts
+	$(PRC_ORFS) do-cts
+
+$(PRC_RESULTS)/5_1_grt.odb: $(PRC_STAMPS)/grt.sha $(PRC_RESULTS)/4_cts.odb
+	$(PRC_ORFS) clean_route
+	$(PRC_ORFS) do-grt
+
+$(PRC_RESULTS)/5_route.odb: $(PRC_STAMPS)/route.sha $(PRC_RESULTS)/5_1_grt.odb
+	rm -f $(PRC_RESULTS)/5_2_route.odb $(PRC_RESULTS)/5_3_fillcell.odb $(PRC_RESULTS)/5_route.*
+	$(PRC_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Stubs of the fakeram and fakeregfile macros are empty, so the GDS merge
+# allows them (GDS_ALLOW_EMPTY in config.mk).
+$(PRC_RESULTS)/6_final.gds: $(PRC_STAMPS)/final.sha $(PRC_RESULTS)/5_route.odb
+	$(PRC_ORFS) clean_finish
+	$(PRC_ORFS) do-finish
+	$(PRC_ORFS) do-gds
+
+.PHONY: synth floorplan place cts grt route final
 synth: $(PRC_RESULTS)/1_synth.odb
 floorplan: $(PRC_RESULTS)/2_floorplan.odb
 place: $(PRC_RESULTS)/3_place.odb
+cts: $(PRC_RESULTS)/4_cts.odb
+grt: $(PRC_RESULTS)/5_1_grt.odb
+route: $(PRC_RESULTS)/5_route.odb
+final: $(PRC_RESULTS)/6_final.gds
 
 # ----------------------------------------------------------------------------
 # Reports and checks
 # ----------------------------------------------------------------------------
 
-.PHONY: place-report layout-picture check-floorplan check-floorplan-bad
+.PHONY: place-report layout-picture routed-picture check-floorplan check-floorplan-bad
+.PHONY: clock-trunk-report check-clock-trunk-bad
 
 place-report: $(PRC_RESULTS)/3_place.odb
 	$(PRC_ORFS) run RUN_SCRIPT=$(PRC_FLOW_SRC)/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_prc_report
@@ -112,6 +160,12 @@ layout-picture: $(PRC_RESULTS)/3_place.odb
 	    $(PRC_OPENROAD) $(PRC_FLOW_SRC)/scripts/layout_dump.tcl
 	klayout -zz -r $(PRC_FLOW_SRC)/scripts/layout_picture.py \
 	    -rd dump_file=$(PRC_REPORTS)/3_prc_layout.txt -rd png_file=$(abspath $(PRC_PICTURE))
+
+routed-picture: $(PRC_RESULTS)/6_final.gds
+	env PRC_ODB=$(PRC_RESULTS)/6_final.odb PRC_DUMP=$(PRC_REPORTS)/6_prc_layout.txt \
+	    $(PRC_OPENROAD) $(PRC_FLOW_SRC)/scripts/layout_dump.tcl
+	klayout -zz -r $(PRC_FLOW_SRC)/scripts/layout_picture.py \
+	    -rd dump_file=$(PRC_REPORTS)/6_prc_layout.txt -rd png_file=$(abspath build/prc_routed.png)
 
 PRC_CHECK     = env CHECK_ODB=$(PRC_RESULTS)/3_place.odb CHECK_PIN_ORDER=$(PRC_FLOW_SRC)/hw_pin_order.txt
 PRC_CHECK_RUN = openroad -no_init -no_splash -threads 1 -exit $(PRC_REPO)/scripts/check_floorplan.tcl
@@ -134,3 +188,24 @@ check-floorplan-bad: $(PRC_RESULTS)/3_place.odb
 	grep -q "FAIL: notch: .*cell" $(PRC_WORK)/checks/floorplan_bad.log
 	grep -q "FAIL: pins: egr_data\[0\] is on the west edge" $(PRC_WORK)/checks/floorplan_bad.log
 	@echo "check-floorplan-bad: the check refused the bad floorplan as expected"
+
+# ----------------------------------------------------------------------------
+# Clock trunk layers
+# ----------------------------------------------------------------------------
+
+PRC_TRUNK_RUN = openroad -no_init -no_splash -threads 1 -exit $(PRC_FLOW_SRC)/scripts/clock_trunk_report.tcl
+
+clock-trunk-report: $(PRC_RESULTS)/6_final.gds
+	set -o pipefail; env TRUNK_ODB=$(PRC_RESULTS)/6_final.odb $(PRC_TRUNK_RUN) \
+	    | tee $(PRC_REPORTS)/6_prc_clock_trunk.rpt
+
+# The bad case moves the clock root's wire down to M3. The check must fail,
+# and for that reason.
+check-clock-trunk-bad: $(PRC_RESULTS)/6_final.gds
+	@mkdir -p $(PRC_WORK)/checks
+	env TRUNK_ODB=$(PRC_RESULTS)/6_final.odb TRUNK_EDIT=$(PRC_REPO)/tests/cases/clock_trunk_bad/edit.tcl \
+	    $(PRC_TRUNK_RUN) > $(PRC_WORK)/checks/clock_trunk_bad.log 2>&1; \
+	    status=$$?; tail -5 $(PRC_WORK)/checks/clock_trunk_bad.log; \
+	    test $$status -ne 0 || { echo "check-clock-trunk-bad: the check passed a trunk on M3"; exit 1; }
+	grep -q "FAIL: trunk wire off M6/M7: .* on M3" $(PRC_WORK)/checks/clock_trunk_bad.log
+	@echo "check-clock-trunk-bad: the check refused the trunk on M3 as expected"

@@ -4,7 +4,7 @@
 
 include  = "signoff/prc.limits.toml"
 design   = "design.json"
-patience = 4
+patience = 8
 
 [files]
 synth = "build/flow/results/asap7/prc/base/1_2_yosys.v"
@@ -61,3 +61,8 @@ reason = "scan flops are swapped after the floorplan and the 16 chains are stitc
 
 [power]
 workload = "test=workload"
+
+# Bump feed points on the M9 straps at a 50 um pitch, as written by
+# flow/scripts/power_sources.tcl at the floorplan.
+sources.VDD = [["M9", 30.080, 25.000], ["M9", 30.080, 75.000], ["M9", 30.080, 125.000], ["M9", 73.280, 25.000], ["M9", 73.280, 75.000], ["M9", 73.280, 125.000], ["M9", 127.280, 25.000], ["M9", 127.280, 75.000]]
+sources.VSS = [["M9", 24.680, 25.000], ["M9", 24.680, 75.000], ["M9", 24.680, 125.000], ["M9", 78.680, 25.000], ["M9", 78.680, 75.000], ["M9", 78.680, 125.000], ["M9", 121.880, 25.000], ["M9", 121.880, 75.000]]

@@ -1,15 +1,44 @@
 # ============================================================================
-# cts_repair.tcl                Port budgets re-read and repair after the tree
+# cts_repair.tcl                Macro clocks, port budgets and repair
 # ============================================================================
 
-# The port delays count from the mean clock arrival at the registers, which
-# exists only once the tree is built, so the SDC is read again here and the
-# timing repair that CTS skipped (SKIP_CTS_REPAIR_TIMING) is run on it.
-set ::clock_tree_built 1
-read_sdc $::env(PRC_SDC_FILE)
-estimate_parasitics -placement
+# ----------------------------------------------------------------------------
+# Macro clock pins
+# ----------------------------------------------------------------------------
 
-repair_timing_helper
+source $::env(PRC_SCRIPTS)/cts_macro_clocks.tcl
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Port budgets against the built tree
+# ----------------------------------------------------------------------------
+
+# The port delays count from the mean clock arrival at the registers, which
+# exists only once the tree is built, so the SDC is sourced again here and
+# the timing repair that CTS skipped is run on it. SDC_FILE is no longer set
+# at this stage, so the path comes as PRC_SDC_FILE.
+set ::clock_tree_built 1
+source $::env(PRC_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -min
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Setup is repaired at the slow corner and hold at both, in one session.
+# Some 11,000 endpoints start short of hold (about 4,300 of them scan shift
+# inputs across branches of the tree). Hold repair took 6,000 iterations to
+# bring TNS from -155 to -49 ns and then gained 6 ns in the next 3,000, so it
+# is stopped there.
+repair_timing_helper -max_buffer_percent 10 -max_iterations 6000
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns

@@ -1,0 +1,131 @@
+# ============================================================================
+# cts_macro_clocks.tcl          Macro clock pins onto the register tree
+# ============================================================================
+
+# The macros' clock pins are detached before the tree is built
+# (cts_detach.tcl). Each macro now gets a buffer of its own beside its pins,
+# fed from the net above the nearest leaf buffer of the free register tree,
+# so that it is clocked at about the registers' depth. Hanging the pins on a
+# leaf net itself gave slews of 180 ps there.
+set block        [ord::get_db_block]
+set dbu          [$block getDbUnitsPerMicron]
+set ::prc_clock_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set ::prc_macro_buffers 0
+
+# ----------------------------------------------------------------------------
+# Clock network helpers
+# ----------------------------------------------------------------------------
+
+proc is_clock_buffer {inst} {
+    return [string match BUF* [[$inst getMaster] getName]]
+}
+
+proc is_clock_gate {inst} {
+    return [string match ICG* [[$inst getMaster] getName]]
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+    }
+    return "NULL"
+}
+
+proc input_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { return $iterm }
+    }
+    return "NULL"
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return "NULL"
+}
+
+proc center {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Leaf nets of the free register tree, with the buffer that drives each.
+proc free_leaf_nets {root} {
+    set leaves {}
+    set pending [list $root]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set has_register 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[is_clock_buffer $inst]} {
+                set next [output_net $inst]
+                if {$next ne "NULL"} { lappend pending $next }
+            } elseif {![is_clock_gate $inst] && ![[$inst getMaster] isBlock]} {
+                set has_register 1
+            }
+        }
+        if {$has_register && [net_driver $net] ne "NULL" && [is_clock_buffer [net_driver $net]]} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
+# A clock buffer placed at a point, between an input net and a new net.
+proc new_clock_buffer {input_net point} {
+    set block [ord::get_db_block]
+    incr ::prc_macro_buffers
+    set name "clkmacro_$::prc_macro_buffers"
+    set inst [odb::dbInst_create $block $::prc_clock_buffer $name]
+    set net  [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    $inst setLocation [lindex $point 0] [lindex $point 1]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input_net
+    [$inst findITerm Y] connect $net
+    return $net
+}
+
+# ----------------------------------------------------------------------------
+# Macro clock pins
+# ----------------------------------------------------------------------------
+
+set macro_pins [dict create]
+foreach entry $::prc_macro_clocks {
+    lassign $entry inst_name pin_name net_name
+    dict lappend macro_pins [list $inst_name $net_name] $pin_name
+}
+
+dict for {key pins} $macro_pins {
+    lassign $key inst_name net_name
+    set inst  [$block findInst $inst_name]
+    set root  [$block findNet $net_name]
+    set iterm [$inst findITerm [lindex $pins 0]]
+    lassign [center [$iterm getBBox]] pin_x pin_y
+
+    set best ""
+    set best_distance ""
+    foreach leaf [free_leaf_nets $root] {
+        lassign [center [[net_driver $leaf] getBBox]] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+
+    if {$best eq ""} {
+        foreach pin $pins { [$inst findITerm $pin] connect $root }
+        puts "Macro clock $inst_name: on $net_name, no leaf buffer found"
+        continue
+    }
+    set parent [[input_iterm [net_driver $best]] getNet]
+    set macro_box [$inst getBBox]
+    set x [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? [$macro_box xMin] - 2 * $dbu : [$macro_box xMax] + $dbu}]
+    set net [new_clock_buffer $parent [list $x $pin_y]]
+    foreach pin $pins { [$inst findITerm $pin] connect $net }
+    puts [format "Macro clock %-44s %-9s from %s" $inst_name [join $pins ,] [$parent getName]]
+}

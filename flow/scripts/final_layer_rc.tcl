@@ -1,0 +1,9 @@
+# ============================================================================
+# final_layer_rc.tcl            M8 and M9 resistance for the final report
+# ============================================================================
+
+# The platform gives M8 and M9 no resistance, and the drop analysis of the
+# final report stops on the grid's straps there (PSM-0021). The values are
+# the extraction rules' sheet resistances.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
