@@ -17,8 +17,11 @@ Run   Stage        RTL       WNS (ps)   TNS      Hold      Overflow  DRC    Area
 R1    synthesis    f2a1458   n/a        n/a      n/a       n/a       n/a    10,937      57,937   r01_first_synthesis
 R2    placement    f2a1458   +18.3      0        pre-CTS   19%*      n/a    n/r         n/r      r02_placement
 R3    placement    465a2ac   +2.1       0        pre-CTS   19%*      n/a    12,857      66,148   r02_placement
+R4    placement    513d8e8   +6.5       0        pre-CTS   n/r       n/a    n/r         65,829   r03_first_back_end
+R5    clock tree   513d8e8   -48        -611     -70       n/a       n/a    n/r         82,484   r03_first_back_end
+R6    global rte   513d8e8   -118       n/r      n/r       0         n/a    n/r         82,484   r03_first_back_end
 ====  ===========  ========  =========  =======  ========  ========  =====  ==========  =======  ====================
 
-Area at placement counts standard cells and macros. An asterisk marks the
+Hold is the worst slack at FF in ps. Area at placement counts standard cells and macros. An asterisk marks the
 routing overflow that global placement estimates (share of congested tiles),
 not a global-route result. "n/r" marks a figure that was not kept.

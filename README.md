@@ -10,8 +10,10 @@ derate, with 19 kit SRAM macros on an L-shaped outline.
 
 ![Placed layout, run R3](runs/prc_placed.png)
 
-The design is **not signed off**. It has been placed at full size; the clock
-tree, routing, GDS and a whole sign-off run are the next work.
+The design is **not signed off**. It has been placed at full size with setup
+met at SS, and a first pass has taken it through the clock tree and global
+route. Detailed routing, GDS, the hand-off views and a whole sign-off run are
+the next work.
 
 ## Targets and results
 
@@ -20,8 +22,8 @@ the macros rest on their typical-only Liberty and are estimates.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Clock at SS, aged | 909 ps | WNS +2.1 ps, TNS 0 after placement (ideal clock) | R3, RTL 465a2ac |
-| Hold at FF | no violation | not yet measured (needs the clock tree) | open |
+| Clock at SS, aged | 909 ps | WNS +2.1 ps, TNS 0 after placement (ideal clock); -48 ps after the tree, -118 ps at global route | R3; R5, R6 (RTL 513d8e8) |
+| Hold at FF | no violation | -70 ps, TNS -40.7 ns after 4,084 hold buffers | R5 |
 | Page cycles, 8 lanes | at most 1,300 | 1,157 (`+test=workload +seed=1`) | bench, bc532b9 |
 | Cells | about 50,000 planned, ceiling 100,000 | 57,937 synthesized, 66,148 placed | R1, R3 |
 | Utilization | 50% at start | 50% sizing, 54.1% after placement | R3 |
@@ -32,7 +34,8 @@ the macros rest on their typical-only Liberty and are estimates.
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | signoff `mutants`, bc532b9 |
 | Coverage | 90% lines and branches | passed | signoff `coverage`, f2a1458 |
 | IR drop | 2.5% per rail | not yet run | open |
-| Clock trunk on M6/M7 | all trunk wire | not yet built | open |
+| Clock trunk on M6/M7 | all trunk wire | stock tree; 99.5% of trunk guides on M6/M7, 0.5% on M5 | R6, open |
+| Global route overflow | none | 0 | R6 |
 
 ## Closed and open
 
@@ -42,10 +45,14 @@ reference model and self-checking testbench (11 runs, all passing), mutants
 above both bars, constraints for the `func` and `shift` modes, and the flow
 through global placement on the designed floorplan with setup met at SS.
 
-Open: the clock tree with its M6/M7 trunk, hold repair, routing, GDS and the
-hand-off views, IR drop, and a whole `signoff run`. The four-state reset
-check (`make xprop`) passes on the RTL; on the netlists it is being rerun
-after a reset was added to two control counters that it found unknown.
+Open, as listed in `signoff/pending` with flow figures: setup after the tree
+and hold at FF (the stock tree leaves the clock gates 286 ps ahead of their
+registers), the designed M6/M7 trunk and the 60 ps clock slew at the port,
+detailed routing, GDS and the hand-off views, IR drop, and a whole `signoff
+run`. RTL freeze is not declared yet, because the early-write mask path and
+the hold at the page macros may still call for RTL changes. The four-state
+reset check (`make xprop`) passes on the RTL and on the synthesized netlist
+of commit 513d8e8.
 
 ## Building and testing
 
