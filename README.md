@@ -51,8 +51,9 @@ registers), the designed M6/M7 trunk and the 60 ps clock slew at the port,
 detailed routing, GDS and the hand-off views, IR drop, and a whole `signoff
 run`. RTL freeze is not declared yet, because the early-write mask path and
 the hold at the page macros may still call for RTL changes. The four-state
-reset check (`make xprop`) passes on the RTL and on the synthesized netlist
-of commit 513d8e8.
+reset check (`make xprop`) passes on the RTL, the synthesized and the placed
+netlists of commit 513d8e8, and the scan shift simulation passes all 16
+chains of the placed netlist of R3.
 
 ## Building and testing
 
