@@ -1066,7 +1066,8 @@ clock-trunk wire length by layer      all trunk wire on M6 and M7               
 ====================================  ==========================================  ========================
 
 Each own check is shown to fail once on a bad input kept under
-``tests/cases/``, by a target of the same name with ``-bad`` appended. A check
+``tests/cases/``, by a target of the same name with ``-bad`` appended
+(``check-clock-trunk-bad`` for the trunk report). A check
 that cannot run fails. In the four-state simulation ``scan_out`` is not
 judged, because each chain ends on a data register without reset and the pin
 is read only while ``scan_en`` is high. The block is flat, so the flat-timing
