@@ -64,9 +64,9 @@ The test command, which CI runs, is
 It calls `make ci`: `signoff run --only lock,design,bench,mutants,coverage`, synthesis
 through global placement, `signoff run --early` on the placed database, and
 the floorplan and scan check with its failing case. From a fresh clone with
-an empty HOME at 6 threads it took 47 minutes (the function checks 6.5, the
-flow through placement 27, the early sign-off run 3.5), which is over the
-20 minutes aimed at, mainly in timing-driven global placement. Other targets:
+an empty HOME at 6 threads it took 47 minutes at commit 3e30367 and 31 minutes
+at commit 4a1bf79, over the 20 minutes aimed at, mainly in timing-driven
+global placement. Other targets:
 
 | Target | What it does |
 |---|---|
