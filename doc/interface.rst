@@ -296,9 +296,15 @@ opened)
 ============================  ================  ==============================
 
 The class is taken as the write leaves the port register, and it is final.
-A write to the next page holds ``hw_ready`` low until that page opens, with no
-time-out, so the channel must never name a page that the ingress will not
-send.
+
+The channel must present a write for page n only from the edge at which the
+first data beat of page n is accepted (``ing_valid`` and ``ing_ready`` both
+high with that beat), or later. A write for the next page presented before
+that edge breaks this rule. The block still handles it safely, as the first
+row of the table shows, but it holds ``hw_ready`` low until that page opens,
+with no time-out, which can be about 880 cycles and shuts out writes to the
+open page meanwhile, and it gets no acknowledge bound. The channel must never
+name a page that the ingress will not send.
 
 ``hw_page`` must name the next page, the last page opened, or the page before
 that one, counted as the pages stood before the edge that accepts the write.
@@ -314,9 +320,13 @@ this bound is broken (case ``prc_host_write_page_alias`` of ``make model-bad``).
 ---------------
 
 A write accepted at edge s and not delayed has ``hw_ack`` at 1 in the cycle
-that starts at edge s+3, so the channel samples it at edge s+4. A write that
-waits, in the port register for the next page or for a free early-write entry,
-is acknowledged that many cycles later. Every accepted write gets exactly one
+that starts at edge s+3, so the channel samples it at edge s+4, within the 4
+cycles that the block guarantees without contention. The only contention is a
+full early-write table (section 9.1). A write that waits for a free entry has
+``hw_ack`` at 1 in the cycle that starts at the edge after the one that frees
+an entry, and the writes behind it are delayed by as many cycles. A write for the
+next page presented against the rule of section 7.2 waits in the port register
+and gets no bound. Every accepted write gets exactly one
 acknowledge, in acceptance order, and acknowledges come at most one a cycle.
 ``hw_ack_merged`` = 1 means that the write is in the page and will be in its
 egress page. ``hw_ack_merged`` = 0 means that nothing changed, and the channel

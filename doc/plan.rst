@@ -303,10 +303,12 @@ Edge       Register                Action
 =========  ======================  =============================================
 s          P, port register        write accepted
 s+1        C, check register       class fixed as the write leaves P
-s+2        W, write register       line state and table looked up, drives the
-                                   write ports of the 8 page macros
+s+2        W, write register       drives the write ports of the 8 page
+                                   macros, line state and table looked up
+                                   in the cycle that ends at s+3
 s+3        commit                  merged write into all 8 macros under
-                                   ``hw_be``, acknowledge register set
+                                   ``hw_be``, early-write entry taken or
+                                   updated, acknowledge register set
 =========  ======================  =============================================
 
 A write is classified as it leaves P, against ``page_count`` after the edge
@@ -322,9 +324,19 @@ therefore classified against the new count. The classes are as follows.
 
 The class is final once the write has left P, and it is carried with the write
 to the acknowledge. Without contention, ``hw_ack`` is high in the cycle that
-starts at edge s+3. A wait in P for the next page, or in W for an early-write
-entry, delays the acknowledge. Acknowledges keep acceptance order, one per
-write.
+starts at edge s+3, which meets the bound of 4 cycles from acceptance. A write
+that waits in W for an early-write entry commits at the edge after the one
+that frees an entry, and ``hw_ack`` is high in the cycle that starts there. The
+writes behind it slip by as many cycles as it waited.
+Acknowledges keep acceptance order, one per write.
+
+The 4-cycle bound holds only if the channel presents a write for page p from
+the edge at which p's first data beat is accepted, and never earlier (interface
+specification, section 7.2). A write for the next page presented before that
+edge is outside this rule. The block still handles it safely: it waits in P,
+with ``hw_ready`` low, until the first data beat, which can be about 880 cycles
+when it comes early in SCORE of the page before, and writes to the open page
+are held back for as long.
 
 The ready of the host-write unit is a register. It is low in reset, while a
 write waits in P for the next page, during the drain (section 4.6), and in
@@ -342,14 +354,21 @@ edge.
 ---------------------
 
 A line is filled when its second half (beat 2L+1) has been written to the page
-buffer, not when that beat is accepted. The early-write table has 4 entries,
+buffer, not when that beat is accepted. The filled state of the line, like its
+dirtiness, is decided for the commit edge itself. The W stage reads
+``lines_filled`` and the table in the cycle that ends at the commit edge, and
+the ingress never writes the page buffer at a commit edge, so no line can fill
+between the check and the commit. The early-write table has 4 entries,
 each a line number with a 64-bit byte mask. At the commit of a merged write to
 a line that is not filled, an entry that holds the line ORs in ``hw_be``, or a
 free entry takes the line with ``hw_be``. When all 4 entries hold other lines,
 the write stays in W until an entry frees. When the ingress writes half h of a
 line that an entry holds, it writes bytes 32h to 32h+31 under the inverse of
-the entry's mask, so the host bytes stay. The entry frees at the edge that
-writes the second half. A byte of the page therefore ends with the value of the
+the entry's mask, so the host bytes stay. The mask is looked up in the cycle
+that ends with that ingress write. The entry frees at the edge that writes the
+second half. Every entry is taken for a line that is not yet filled, so the
+table is empty once the page is filled, and no entry can reach the next
+page. A byte of the page therefore ends with the value of the
 last merged write that enabled it, or the ingress value if none did.
 
 ``hw_ready`` is low in every cycle that starts with all 4 entries taken, even
@@ -1067,7 +1086,9 @@ clock-trunk wire length by layer      all trunk wire on M6 and M7               
 
 Each own check is shown to fail once on a bad input kept under
 ``tests/cases/``, by a target of the same name with ``-bad`` appended
-(``check-clock-trunk-bad`` for the trunk report). A check
+(``check-clock-trunk-bad`` for the trunk report). The derate check has a
+second case, ``check-derates-macro-hold-bad``, in which the page macros take
+0.855 as their early check derate at FF. A check
 that cannot run fails. In the four-state simulation ``scan_out`` is not
 judged, because each chain ends on a data register without reset and the pin
 is read only while ``scan_en`` is high. The block is flat, so the flat-timing

@@ -13,7 +13,7 @@ POWER_SOURCES ?= signoff/prc.toml
 POWER_STRAPS  := $(OWN_CHECKS_DIR)/power/straps.txt
 VT_BAD_ODB    := $(OWN_CHECKS_DIR)/vt_mix/bad.odb
 
-.PHONY: check-derates check-derates-bad check-vt-mix check-vt-mix-bad \
+.PHONY: check-derates check-derates-bad check-derates-macro-hold-bad check-vt-mix check-vt-mix-bad \
         check-power-sources check-power-sources-bad own-power-straps
 
 # ----------------------------------------------------------------------------
@@ -36,6 +36,18 @@ check-derates-bad:
 	@test "$$(grep -c '^FAIL:' $(OWN_CHECKS_DIR)/derates_bad.log)" -eq 1 \
 	    || { echo "check-derates-bad: the check failed for another reason as well"; exit 1; }
 	@echo "check-derates-bad: the check refused the bad constraints as expected"
+
+# The page macros take 0.855 as their early check derate at FF.
+check-derates-macro-hold-bad:
+	@mkdir -p $(OWN_CHECKS_DIR)
+	@python3 scripts/check_derates.py --scenario func/FF tests/cases/derates_macro_hold_bad/effective.sdc \
+	    > $(OWN_CHECKS_DIR)/derates_macro_hold_bad.log 2>&1; \
+	    status=$$?; cat $(OWN_CHECKS_DIR)/derates_macro_hold_bad.log; \
+	    test $$status -ne 0 || { echo "check-derates-macro-hold-bad: the check passed the bad constraints"; exit 1; }
+	@grep -q "^FAIL: derates: func/FF: fakeram7_128x64 early cell_check is 0.855000, the specification's is 1.155$$" \
+	    $(OWN_CHECKS_DIR)/derates_macro_hold_bad.log \
+	    || { echo "check-derates-macro-hold-bad: no miss on the page macros' hold derate"; exit 1; }
+	@echo "check-derates-macro-hold-bad: the check refused the bad constraints as expected"
 
 # ----------------------------------------------------------------------------
 # Threshold voltage mix

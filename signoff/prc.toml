@@ -6,10 +6,14 @@ include  = "signoff/prc.limits.toml"
 design   = "design.json"
 patience = 8
 
+# The flow's results, or another run's with -D results=FOLDER
+[vars]
+results = "build/flow/results/asap7/prc/base"
+
 [files]
-synth = "build/flow/results/asap7/prc/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/prc/base/6_final.odb"
-gds   = "build/flow/results/asap7/prc/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb   = "$results/6_final.odb"
+gds   = "$results/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
