@@ -19,7 +19,10 @@ specification (``doc/plan.rst``) and the interface specification
 (``doc/interface.rst``) carry the fixes.
 
 Every later change to the architecture gets the same review, and its findings
-are added to the table below.
+are added to the table below. DR10 to DR13 came from a second reading of the
+plan after the RTL existed. Each was turned into a run or a check on the
+design as it stood. DR10, DR11 and DR12 were already handled there, and DR13
+changed the interface.
 
 ============
 2. Findings
@@ -132,3 +135,59 @@ specification unless the interface specification is named.
        cost macros form two columns of 4 (7.4, 9.4).
      - The floorplan check in CI (macro orientation, channels, keep-outs),
        and the layout picture.
+   * - DR10
+     - A write to line 10 is checked one cycle before its commit and finds the
+       line unfilled. The ingress writes the second half of line 10 at the
+       edge between, the write then takes an entry, and the entry outlives
+       the fill. The next page's line 10 is written under the old mask and
+       keeps bytes of this page.
+     - serious
+     - Already excluded by the RTL, and now stated. The filled check and the
+       entry are decided for the commit edge itself, in the cycle that ends
+       there, and the ingress never writes at a commit edge. The table is
+       empty once the page is filled (4.3).
+     - ``+test=fill_race``, offsets -5 to +5 around the write of the second
+       half, with the next page checked byte for byte. The table check bound
+       into the RTL. ``bench-design-faults`` with a filled check one cycle
+       stale, which both catch.
+   * - DR11
+     - A design that clears the dirty marks but never rewrites the cost rows
+       keeps the old picks, and the page still decompresses. If only
+       decompression were checked under host writes, no run would see it.
+     - serious
+     - Already in the bench: with fewer than 2 restarts the page is compared
+       bit for bit with the model on the final content and the candidates as
+       they arrived (11.1). A run that forces the picks to change was
+       missing and is added.
+     - ``+test=rescore_picks``, where one restart moves the picks from
+       candidates 0, 15, 30, 45 to sets led by candidate 60.
+       ``bench-design-faults`` with the rescore's cost writes removed.
+   * - DR12
+     - OpenSTA scales hold requirements by the early check derate. With the
+       macros' early derate of 0.855 applied to checks too, a 50 ps hold
+       requirement at FF would shrink to 43 ps, 15 ps short of the intended
+       58 ps, on about 1,560 macro inputs with typical-only views.
+     - serious
+     - Already in the constraints: the macros' early check derate equals the
+       late one, 1.155 at FF and TT and 1.247 at SS, and 0.855 applies to
+       their delays only (2.1). Hold at a macro input is budgeted at about
+       68 ps at FF, with the 10 ps uncertainty.
+     - The derate check on sign-off's constraints, with
+       ``check-derates-macro-hold-bad`` (0.855 on the page macros) refused.
+       An FF hold report on the placed database of R4 shows a library hold
+       time of 57.75 ps at a page-macro data input.
+   * - DR13
+     - A write for page 1 is accepted at cycle 200, in SCORE of page 0. It
+       waits in the port register until page 1's first data beat near cycle
+       1,080, so its acknowledge comes about 880 cycles after acceptance,
+       against the 4 cycles that the requirements give, and ``hw_ready``
+       stays low, shutting out writes to page 0.
+     - serious
+     - The channel presents a write for page n only from the edge that
+       accepts page n's first data beat. Within that rule every write is
+       acknowledged at s+3, or at the edge after an early-write entry frees
+       when it had to wait for one. An early write for the next page is still
+       handled safely but has no bound (4.2, interface 7.2 and 7.3).
+     - Every bench run classifies writes against the rule and checks the
+       latency of those within it; the bench fault ``contract_filter`` shows
+       an early write failing the bound.

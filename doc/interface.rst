@@ -448,9 +448,9 @@ unfilled                          as half-filled, with both halves written
 not filled, line already in the   enables ORed into its entry, acknowledged
 table                             without delay
 not filled, table full with 4     waits until the ingress writes the second
-other lines                       half of one of them, with ``hw_ready`` low
-                                  while the table is full, and is
-                                  acknowledged late by the wait
+other lines                       half of one of them or of its own line,
+                                  with ``hw_ready`` low while the table is
+                                  full, and is acknowledged late by the wait
 ingress beat of any line due at   the ingress holds its beat one cycle and
 a merged commit edge              writes it after the commit
 ================================  ============================================

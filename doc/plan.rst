@@ -362,7 +362,7 @@ between the check and the commit. The early-write table has 4 entries,
 each a line number with a 64-bit byte mask. At the commit of a merged write to
 a line that is not filled, an entry that holds the line ORs in ``hw_be``, or a
 free entry takes the line with ``hw_be``. When all 4 entries hold other lines,
-the write stays in W until an entry frees. When the ingress writes half h of a
+the write stays in W until an entry frees or its own line fills. When the ingress writes half h of a
 line that an entry holds, it writes bytes 32h to 32h+31 under the inverse of
 the entry's mask, so the host bytes stay. The mask is looked up in the cycle
 that ends with that ingress write. The entry frees at the edge that writes the
@@ -968,7 +968,35 @@ Run                      Content
 ``+test=random``         random pages, packets, writes to the last, open and
                          next pages, and stalls on both sides, run with two
                          seeds
+``+test=fill_race``      a write to line 10 swept from 5 edges before to 5
+                         edges after the write of its second half, one offset
+                         a page, each page followed by one without writes to
+                         that line, whose line 10 must hold no byte of the
+                         page before
+``+test=rescore_picks``  lines in four groups near four bases and four lines
+                         near a fifth, then about 40 lines rewritten near the
+                         fifth after their scoring reads, so that one restart
+                         must change the picks
 =======================  =====================================================
+
+Every run classifies each write at acceptance as within the channel rule of
+section 4.2 or as an early write for the next page. A write within the rule
+that waited for nothing must be acknowledged exactly at s+3, and one that
+waited for an early-write entry at most 4 cycles after the edge that freed an
+entry. The bench rebuilds the table from the ports to find that edge. The runs
+``phase_writes``, ``reset`` and ``random`` also make early writes for the next
+page, to test the safe handling outside the rule. ``make -f tb/tb.mk bench``
+runs all 13 runs, with a bound check of the early-write table in the RTL
+(empty once the page is filled). Sign-off runs 12 of them, all but the second
+random seed, on the RTL and on both netlists.
+
+Each bench check is seen to fail once. ``make -f tb/tb.mk bench-faults`` alters
+what the bench observes, one fault a run, and ``make -f tb/tb.mk
+bench-design-faults`` runs the bench on patched copies of the RTL kept under
+``tests/cases/``: a filled check one cycle stale, which ``fill_race`` catches
+by the bytes left in the next page and by the table check, and a rescore
+sweep that writes no cost row, which ``rescore_picks`` catches by the header
+bases.
 
 11.2 Model of host writes
 -------------------------

@@ -2,13 +2,17 @@
 # checks.mk                     Four-state reset and scan shift checks
 # ============================================================================
 
-CHECKS_DIR        := build/checks
-CHECKS_SYNTH_V    := build/flow/results/asap7/prc/base/1_2_yosys.v
-CHECKS_PLACED_ODB := build/flow/results/asap7/prc/base/3_place.odb
+CHECKS_DIR        ?= build/checks
+CHECKS_RESULTS    ?= build/flow/results/asap7/prc/base
+CHECKS_SYNTH_V    := $(CHECKS_RESULTS)/1_2_yosys.v
+CHECKS_PLACED_ODB ?= $(CHECKS_RESULTS)/3_place.odb
 CHECKS_PLACED_V   := $(CHECKS_DIR)/netlist/prc_placed.v
+CHECKS_FINAL_ODB  ?= $(CHECKS_RESULTS)/6_final.odb
+CHECKS_FINAL_V    := $(CHECKS_DIR)/netlist/prc_final.v
 CHECKS_CELLS      := $(CHECKS_DIR)/cells/asap7_cells.v
 
-.PHONY: xprop xprop-bad scan-shift scan-shift-bad checks-placed-netlist checks-cells
+.PHONY: xprop xprop-bad scan-shift scan-shift-bad checks-placed-netlist checks-cells \
+        checks-final-netlist xprop-final scan-shift-final
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -21,6 +25,12 @@ checks-placed-netlist:
 	env NETLIST_ODB=$(CHECKS_PLACED_ODB) NETLIST_OUT=$(CHECKS_PLACED_V) \
 	    openroad -no_init -no_splash -threads 1 -exit scripts/placed_netlist.tcl
 	@test -s $(CHECKS_PLACED_V) || { echo "FAIL: no netlist written from $(CHECKS_PLACED_ODB)"; exit 1; }
+
+checks-final-netlist:
+	@rm -f $(CHECKS_FINAL_V)
+	env NETLIST_ODB=$(CHECKS_FINAL_ODB) NETLIST_OUT=$(CHECKS_FINAL_V) \
+	    openroad -no_init -no_splash -threads 1 -exit scripts/placed_netlist.tcl
+	@test -s $(CHECKS_FINAL_V) || { echo "FAIL: no netlist written from $(CHECKS_FINAL_ODB)"; exit 1; }
 
 checks-cells:
 	scripts/sim_cells.sh $(CHECKS_CELLS)
@@ -36,6 +46,9 @@ xprop: checks-placed-netlist checks-cells
 	scripts/xprop_reset.sh netlist synth $(CHECKS_SYNTH_V) || status=1; \
 	scripts/xprop_reset.sh netlist placed $(CHECKS_PLACED_V) || status=1; \
 	exit $$status
+
+xprop-final: checks-final-netlist checks-cells
+	scripts/xprop_reset.sh netlist final $(CHECKS_FINAL_V)
 
 # The ingress ready register loses its reset and holds its value during it.
 xprop-bad:
@@ -54,6 +67,9 @@ xprop-bad:
 
 scan-shift: checks-placed-netlist checks-cells
 	python3 scripts/scan_shift.py $(CHECKS_PLACED_V) --cells $(CHECKS_CELLS) --work $(CHECKS_DIR)/scan/placed
+
+scan-shift-final: checks-final-netlist checks-cells
+	python3 scripts/scan_shift.py $(CHECKS_FINAL_V) --cells $(CHECKS_CELLS) --work $(CHECKS_DIR)/scan/final
 
 # One flop has its scan enable tied low, and two flops on chains 9 and 10
 # take each other's scan input.

@@ -80,13 +80,17 @@ module prc_tb;
     int          last_edge    = -1;
     int          header_edge  = -1;
     int          fill_edge [64];
-    int          table_lines [$];
+    int          written_edge [64];
     line_t       write_data [$];
     bit [63:0]   write_be [$];
     int          write_line [$];
     int          write_commit [$];
     int          hot_line     = -1;
     int          delay_group  = -1;
+    int          expected_restarts = -1;
+    bit          check_picks;
+    int          race_line    = -1;
+    line_t       race_previous;
     bit          expected_ready;
     beat_t       expected [$];
   endclass
@@ -100,10 +104,21 @@ module prc_tb;
     int          accept_edge;
     int          expect_merged;
     bit          waiting;
-    bit          excused;
+    bit          early_next;
+    bit          decided;
+    bit          no_wait;
+    bit          held_back;
     page_record  target;
     int          earliest_ack;
     int          ack_edge     = -1;
+  endclass
+
+  // Ingress beat taken but not yet written to the page buffer
+  class beat_record;
+    page_record  record;
+    int          beat;
+    bit          cfg;
+    int          accept_edge;
   endclass
 
   typedef struct {
@@ -156,10 +171,22 @@ module prc_tb;
   int          acks_merged     = 0;
   int          acks_unmerged   = 0;
   int          acks_checked_latency = 0;
+  int          acks_bound_checked = 0;
+  int          writes_in_contract = 0;
+  int          writes_early_next  = 0;
+  int          writes_held_back   = 0;
+  int          worst_entry_wait   = 0;
   int          last_ack_id     = -1;
   int          drain_writes    = 0;
   bit          prev_hw_ready   = 1'b0;
   int          prev_accept_edge = -10;
+
+  // Early-write table as the ports imply it
+  beat_record  held_beats [$];
+  page_record  table_records [$];
+  int          table_lines [$];
+  int          last_block_edge = -10;
+  bit          commit_seen     = 1'b0;
 
   // Egress
   beat_t       egress_beats [$];
@@ -289,6 +316,8 @@ module prc_tb;
     ingress  = record.ingress;
     final_content(record, content);
 
+    if (record.race_line >= 0) check_race_line(record);
+
     if (record.write_line.size() == 0) begin
       expect_clean_page(record);
       fault = first_difference(egress_beats, record.expected);
@@ -312,12 +341,14 @@ module prc_tb;
       expected_restarts = -1;
       if (late_lines == '0)        expected_restarts = 0;
       if (record.hot_line >= 0)    expected_restarts = 2;
+      if (record.expected_restarts >= 0) expected_restarts = record.expected_restarts;
       if (expected_restarts >= 0 && restarts != expected_restarts)
         fail($sformatf("page %0d: %0d restarts, expected %0d", record.page_number, restarts, expected_restarts));
 
       // Below two restarts every dirty line was rescored, so the costs and
       // the picks describe the final content.
       if (restarts < 2) begin
+        if (record.check_picks) check_bases(record, content);
         compress_page(ingress, content, record.enable, record.tag, restarts, '0, expected);
         fault = first_difference(egress_beats, expected);
         if (fault != "") fail($sformatf("page %0d with %0d merged writes, %0d restarts, differs from the model: %s",
@@ -357,6 +388,60 @@ module prc_tb;
                         egress_beats.size(), restarts, cycles);
   endfunction
 
+  // Line race_line of the page after a fill race: a surviving early-write
+  // entry would write it under the old mask and keep bytes of the page before.
+  function automatic void check_race_line(page_record record);
+    page_t lines;
+    string fault;
+    int    differ;
+    int    kept;
+    line_t seen;
+    line_t arrived;
+    fault = decompress_page(egress_beats, lines);
+    if (fault != "") return;
+    seen    = lines[record.race_line];
+    arrived = record.ingress[record.race_line];
+    differ  = 0;
+    kept    = 0;
+    for (int b = 0; b < 64; b++)
+      if (seen[8*b +: 8] != arrived[8*b +: 8]) begin
+        differ++;
+        if (seen[8*b +: 8] == record.race_previous[8*b +: 8]) kept++;
+      end
+    if (differ != 0)
+      fail($sformatf("page %0d line %0d: %0d bytes differ from the ingress, %0d kept from the page before",
+                     record.page_number, record.race_line, differ, kept));
+  endfunction
+
+  // Header bases against the picks that the model makes on the final content
+  function automatic void check_bases(page_record record, const ref page_t content);
+    word_t candidates [64];
+    int    picks [4];
+    int    count;
+    int    rounds;
+    page_t ingress;
+    string seen;
+    string expected;
+    bit    match;
+    ingress = record.ingress;
+    count   = find_candidates(ingress, candidates);
+    rounds  = select_bases(content, candidates, count, record.enable, picks);
+    match    = 1'b1;
+    seen     = "";
+    expected = "";
+    for (int r = 0; r < rounds; r++) begin
+      int found;
+      found = -1;
+      for (int c = 0; c < count; c++) if (candidates[c] == egress_beats[0][64*r +: 64]) found = c;
+      if (found != picks[r]) match = 1'b0;
+      seen     = {seen, $sformatf(" %0d", found)};
+      expected = {expected, $sformatf(" %0d", picks[r])};
+    end
+    if (!match)
+      fail($sformatf("page %0d header bases are candidates%s, not the picks on the final content%s",
+                     record.page_number, seen, expected));
+  endfunction
+
   // Trailer read-out: 64 slot-map reads and a few cycles of latency from the
   // last data beat to the last trailer beat, when the egress never stalls.
   localparam int TRAILER_CYCLES = 72;
@@ -394,17 +479,82 @@ module prc_tb;
   endfunction
 
   // ==========================================================================
+  // Early-write table
+  // ==========================================================================
+
+  // The table is rebuilt from the ports. A merged commit lands one edge
+  // before its acknowledge is seen, and a beat is written at the first edge
+  // after its acceptance without a merged commit, so each edge is settled
+  // one edge late.
+
+  function automatic int table_index(page_record record, int line);
+    foreach (table_records[k])
+      if (table_records[k] == record && table_lines[k] == line) return k;
+    return -1;
+  endfunction
+
+  function automatic bit line_written(page_record record, int line);
+    if (record == null) return 1'b1;
+    return record.written_edge[line] >= 0;
+  endfunction
+
+  function automatic void table_take(page_record record, int line);
+    if (line_written(record, line) || table_index(record, line) >= 0) return;
+    table_records.push_back(record);
+    table_lines.push_back(line);
+  endfunction
+
+  function automatic void settle_ingress(int write_edge, bit committed);
+    beat_record held;
+    int         line;
+    int         entry;
+    if (held_beats.size() == 0) return;
+    held = held_beats[0];
+    if (held.accept_edge >= write_edge || (!held.cfg && committed)) return;
+    void'(held_beats.pop_front());
+    if (held.cfg || held.beat % 2 == 0) return;
+    line = held.beat / 2;
+    held.record.written_edge[line] = write_edge;
+    entry = table_index(held.record, line);
+    if (entry >= 0) begin
+      table_records.delete(entry);
+      table_lines.delete(entry);
+    end
+  endfunction
+
+  // A merged write to a line not yet filled finds all 4 entries on other lines
+  function automatic bit table_blocks(write_record write);
+    if (write.expect_merged != 1 || write.target == null) return 1'b0;
+    if (line_written(write.target, write.line) || table_index(write.target, write.line) >= 0) return 1'b0;
+    return table_records.size() >= 4;
+  endfunction
+
+  // Runs once the table holds every commit and write up to the previous
+  // edge. The head of the queue may commit at this edge. A write is decided
+  // at its s+3: it waits for nothing when it is at the head and not blocked.
+  function automatic void watch_commits();
+    bit blocked;
+    if (outstanding.size() == 0) return;
+    blocked = outstanding[0].accept_edge + 3 <= cycle && table_blocks(outstanding[0]);
+    if (blocked) last_block_edge = cycle;
+    foreach (outstanding[k]) begin
+      write_record write;
+      write = outstanding[k];
+      if (write.decided || write.accept_edge + 3 != cycle) continue;
+      write.decided = 1'b1;
+      if (k == 0) write.no_wait = !blocked && !write.early_next;
+      for (int j = 0; j < k; j++)
+        if (outstanding[j].early_next || outstanding[j].held_back) write.held_back = 1'b1;
+    end
+  endfunction
+
+  // ==========================================================================
   // Host-write classification
   // ==========================================================================
 
-  // Lines that may hold an early-write entry at edge commit: written while
-  // not yet filled, with the fill not surely written by then.
-  localparam int FILL_MARGIN = 8;
-
-  function automatic bit maybe_unfilled(page_record record, int line, int commit);
-    return record.fill_edge[line] < 0 || record.fill_edge[line] + FILL_MARGIN > commit;
-  endfunction
-
+  // A write for page p is within the contract once p's first data beat has
+  // been accepted, at the same edge or later. A write for the next page
+  // before that edge waits in P and has no acknowledge bound.
   function automatic void accept_write();
     write_record write;
     int          next_page;
@@ -424,6 +574,7 @@ module prc_tb;
     if (hw_page == next_page) begin
       write.expect_merged = 1;
       write.waiting       = 1'b1;
+      write.early_next    = bench_fault != "contract_filter";
       waiting_writes.push_back(write);
     end else if (page_count > 0 && hw_page == open_sequence && open_page != null) begin
       if (open_page.header_edge >= 0) write.expect_merged = 0;
@@ -433,29 +584,8 @@ module prc_tb;
       write.expect_merged = 0;
     end
 
-    // Early-write table
-    if (write.expect_merged == 1 && !write.waiting && in_fill(write.target)) begin
-      int busy [$];
-      int commit;
-      commit = cycle + 3;
-      foreach (write.target.table_lines[k])
-        if (maybe_unfilled(write.target, write.target.table_lines[k], commit)) begin
-          bit seen;
-          seen = 1'b0;
-          foreach (busy[j]) if (busy[j] == write.target.table_lines[k]) seen = 1'b1;
-          if (!seen) busy.push_back(write.target.table_lines[k]);
-        end
-      if (maybe_unfilled(write.target, write.line, commit)) begin
-        bit held;
-        held = 1'b0;
-        foreach (busy[j]) if (busy[j] == write.line) held = 1'b1;
-        if (!held && busy.size() >= 4) write.excused = 1'b1;
-        write.target.table_lines.push_back(write.line);
-      end
-    end
-
-    if (write.waiting) write.excused = 1'b1;
-    foreach (outstanding[k]) if (outstanding[k].excused) write.excused = 1'b1;
+    if (write.early_next) writes_early_next++;
+    else                  writes_in_contract++;
     outstanding.push_back(write);
     all_writes.push_back(write);
   endfunction
@@ -478,13 +608,25 @@ module prc_tb;
     if (write.expect_merged >= 0 && hw_ack_merged !== write.expect_merged[0])
       fail($sformatf("write %0d (page %0d line %0d, accepted at %0d) acknowledged merged=%0d, expected %0d",
                      write.id, write.page, write.line, write.accept_edge, hw_ack_merged, write.expect_merged));
-    if (!write.excused) begin
+    // Latency by class
+    if (cycle < write.earliest_ack) begin
+      fail($sformatf("write %0d acknowledged %0d cycles after acceptance", write.id, cycle - write.accept_edge - 1));
+    end else if (write.no_wait) begin
       acks_checked_latency++;
       if (cycle != write.accept_edge + 4)
-        fail($sformatf("write %0d accepted at edge %0d acknowledged in the cycle from edge %0d, expected %0d",
+        fail($sformatf("write %0d within the contract accepted at edge %0d acknowledged in the cycle from edge %0d, expected %0d",
                        write.id, write.accept_edge, cycle - 1, write.accept_edge + 3));
-    end else if (cycle < write.earliest_ack) begin
-      fail($sformatf("write %0d acknowledged %0d cycles after acceptance", write.id, cycle - write.accept_edge - 1));
+    end else if (write.held_back) begin
+      writes_held_back++;
+    end else if (!write.early_next) begin
+      int freed;
+      freed = last_block_edge;
+      if (bench_fault == "entry_free") freed -= 4;
+      acks_bound_checked++;
+      if (cycle - 1 - freed > worst_entry_wait) worst_entry_wait = cycle - 1 - freed;
+      if (cycle - 1 > freed + 4)
+        fail($sformatf("write %0d accepted at edge %0d acknowledged in the cycle from edge %0d, more than 4 cycles after the entry freed at edge %0d",
+                       write.id, write.accept_edge, cycle - 1, freed));
     end
 
     if (hw_ack_merged) begin
@@ -498,7 +640,9 @@ module prc_tb;
         record.write_data.push_back(write.data);
         record.write_be.push_back(write.be);
         record.write_commit.push_back(cycle - 1);
+        table_take(record, write.line);
       end
+      commit_seen = 1'b1;
     end else begin
       acks_unmerged++;
     end
@@ -518,6 +662,10 @@ module prc_tb;
     pending_tag      = 16'h0000;
     outstanding.delete();
     waiting_writes.delete();
+    held_beats.delete();
+    table_records.delete();
+    table_lines.delete();
+    last_block_edge  = -10;
     egress_beats.delete();
     egress_edges.delete();
     egress_stalls.delete();
@@ -585,7 +733,11 @@ module prc_tb;
     // Ingress
     ingress_fired = ing_valid && ing_ready;
     if (ingress_fired) begin
-      last_activity = cycle;
+      beat_record held;
+      held             = new();
+      held.cfg         = ing_cfg;
+      held.accept_edge = cycle;
+      last_activity    = cycle;
       if (ing_cfg) begin
         case (ing_data[7:0])
           8'h00:   pending_enable = ing_data[39:32];
@@ -601,18 +753,20 @@ module prc_tb;
           record.enable     = pending_enable;
           record.tag        = pending_tag;
           record.first_edge = cycle;
-          for (int l = 0; l < 64; l++) record.fill_edge[l] = -1;
+          for (int l = 0; l < 64; l++) begin
+            record.fill_edge[l]    = -1;
+            record.written_edge[l] = -1;
+          end
           page_by_sequence[page_count % 4] = record;
           open_page = record;
           expected_pages.push_back(record);
           page_count++;
           if (trace) $display("cycle %0d: page %0d opened, first segment %016h", cycle, record.page_number, ing_data[63:0]);
-          foreach (waiting_writes[k]) begin
-            waiting_writes[k].target = record;
-            record.table_lines.push_back(waiting_writes[k].line);
-          end
+          foreach (waiting_writes[k]) waiting_writes[k].target = record;
           waiting_writes.delete();
         end
+        held.record = open_page;
+        held.beat   = beat_index;
         line = beat_index / 2;
         if (beat_index % 2 == 0) open_page.ingress[line][255:0] = ing_data;
         else begin
@@ -627,6 +781,7 @@ module prc_tb;
           fills_done++;
         end
       end
+      held_beats.push_back(held);
     end
 
     // Host-write acceptance. P classifies the write in the next cycle, so it
@@ -638,11 +793,14 @@ module prc_tb;
       prev_accept_edge = cycle;
     end
 
-    // Acknowledges
+    // Acknowledges, then the table up to the previous edge
+    commit_seen = 1'b0;
     if (hw_ack) begin
       take_ack();
       last_activity = cycle;
     end
+    settle_ingress(cycle - 1, commit_seen);
+    watch_commits();
 
     // Egress
     if (egr_valid && egress_beats.size() == 0 && expected_pages.size() > 0) begin
@@ -1061,6 +1219,7 @@ module prc_tb;
     end
     if (pages_checked != 18) fail($sformatf("%0d pages checked, 18 sent", pages_checked));
     if (acks_unmerged < 20) fail("too few unmerged writes");
+    if (writes_early_next == 0) fail("no write for the next page before its first beat");
   endtask
 
   // Writes through SCORE and SELECT: restarts, forced raw lines and writes
@@ -1127,6 +1286,152 @@ module prc_tb;
     for (int k = 1; k < delays.size(); k++) if (delays[k] != delays[k-1]) changes++;
     $display("header delay after the last beat, by write offset: %p", delays);
     if (changes != 1) fail($sformatf("header delay changed %0d times over the sweep, expected once", changes));
+  endtask
+
+  // A write to line RACE_LINE swept across the write of beat 2L+1, one
+  // offset a page, each page followed by a page without host writes. The
+  // offset is the commit edge minus the edge at which beat 2L+1 is written
+  // to the page buffer. It is never 0, because the ingress does not write at
+  // a commit edge, and -1 is the commit that holds that beat for a cycle.
+  localparam int RACE_LINE = 10;
+
+  task automatic run_fill_race();
+    int    offsets [int];
+    int    held;
+    string covered;
+    held = 0;
+    for (int d = -6; d <= 3; d++) begin
+      page_record racing;
+      page_t      content;
+      line_t      previous;
+      bit [63:0]  be;
+      int         planned;
+      int         offset;
+
+      // Beats run one a cycle from the first, so beat 2L+1 is taken at
+      // first_edge + 2L+1, one edge later when the commit comes first.
+      random_page(page);
+      send_page(page);
+      wait_beats(1);
+      racing  = open_page;
+      planned = racing.first_edge + 2 * RACE_LINE + 1 + d;
+      if (cycle > planned - 1) fail($sformatf("fill race %0d: edge %0d passed before the write was offered", d, planned));
+      while (cycle < planned - 1) step();
+      be     = {$urandom(), $urandom()};
+      be[0]  = 1'b1;
+      be[1]  = 1'b0;
+      be[32] = 1'b1;
+      be[33] = 1'b0;
+      send_write(racing.page_number, RACE_LINE, random_line(), be);
+      wait_fill();
+      while (outstanding.size() > 0) step();
+
+      if (racing.write_commit.size() != 1) begin
+        fail($sformatf("fill race %0d: %0d merged writes in the page", d, racing.write_commit.size()));
+        continue;
+      end
+      offset = racing.write_commit[0] - racing.written_edge[RACE_LINE];
+      if (bench_fault == "race_offset" && offset == -1) continue;
+      if (offsets.exists(offset)) offsets[offset]++;
+      else                        offsets[offset] = 1;
+      if (racing.written_edge[RACE_LINE] > racing.fill_edge[RACE_LINE] + 1) held++;
+      final_content(racing, content);
+      previous = content[RACE_LINE];
+
+      random_page(page);
+      send_page(page);
+      wait_beats(1);
+      open_page.race_line     = RACE_LINE;
+      open_page.race_previous = previous;
+      wait_idle();
+    end
+
+    covered = "";
+    for (int o = -8; o <= 8; o++)
+      if (offsets.exists(o)) covered = {covered, $sformatf(" %0d", o)};
+      else if (o != 0 && o >= -5 && o <= 5) fail($sformatf("fill race offset %0d not covered", o));
+    if (held == 0) fail("no fill race held beat 2L+1");
+    $display("fill race covered %0d offsets (%s), beat 2L+1 held by the commit on %0d pages", offsets.num(), covered.substr(1, covered.len() - 1), held);
+    if (pages_checked != 20) fail($sformatf("%0d pages checked, 20 sent", pages_checked));
+  endtask
+
+  // Lines 0 to 59 in four groups near bases A1 to A4, lines 60 to 63 near
+  // B, every first segment in its own bucket. Host writes move about 40 of
+  // the first 60 lines near B after their scoring reads, so the picks must
+  // follow the rescored costs. Offsets are edges after the last FILL beat.
+  task automatic run_rescore_picks();
+    for (int p = 0; p < 4; p++) begin
+      word_t     bases [5];
+      word_t     candidates [64];
+      int        ingress_picks [4];
+      int        final_picks [4];
+      int        ingress_set [$];
+      int        final_set [$];
+      int        count;
+      int        order [$];
+      int        written [$];
+      page_t     content;
+      page_record record;
+
+      for (int b = 0; b < 5; b++) begin
+        bases[b] = random_word();
+        for (int k = 1; k < 8; k++) if (bases[b][8*k +: 8] == 8'h00) bases[b][8*k +: 8] = 8'(17 * k + b);
+      end
+      for (int l = 0; l < LINES; l++) begin
+        word_t base;
+        word_t segment;
+        base          = bases[(l < 60) ? l / 15 : 4];
+        segment       = base;
+        segment[6:0]  = '0;
+        segment[6:0]  = bucket_of(segment) ^ 7'(2 * l + 1);
+        page[l][63:0] = segment;
+        for (int i = 1; i < 8; i++) page[l][64*i +: 64] = {base[63:8], 8'($urandom())};
+      end
+
+      for (int l = 0; l < 60; l++) order.push_back(l);
+      order.shuffle();
+      for (int k = 0; k < 38 + p; k++) written.push_back(order[k]);
+      written.sort();
+
+      // Pick sets on the ingress and on the final content must differ
+      content = page;
+      foreach (written[k])
+        for (int i = 0; i < 8; i++) content[written[k]][64*i +: 64] = {bases[4][63:8], 8'($urandom())};
+      count = find_candidates(page, candidates);
+      void'(select_bases(page, candidates, count, 8'hff, ingress_picks));
+      void'(select_bases(content, candidates, count, 8'hff, final_picks));
+      $display("rescore page %0d: %0d lines written, picks on the ingress %0d %0d %0d %0d, on the final content %0d %0d %0d %0d",
+               p, written.size(), ingress_picks[0], ingress_picks[1], ingress_picks[2], ingress_picks[3],
+               final_picks[0], final_picks[1], final_picks[2], final_picks[3]);
+      foreach (ingress_picks[r]) ingress_set.push_back(ingress_picks[r]);
+      foreach (final_picks[r]) final_set.push_back(final_picks[r]);
+      ingress_set.sort();
+      final_set.sort();
+      if (bench_fault == "pick_set") final_set = ingress_set;
+      if (ingress_set == final_set) fail($sformatf("rescore page %0d: the writes do not change the pick set", p));
+
+      send_page(page);
+      wait_fill();
+      record                   = open_page;
+      record.expected_restarts = 1;
+      record.check_picks       = 1'b1;
+      // Early in SELECT, late in SELECT, half at the end of SCORE and half
+      // in SELECT, and spread over SCORE, the rescore sweep and SELECT
+      foreach (written[k]) begin
+        int offset;
+        case (p)
+          0:       offset = 560 + k;
+          1:       offset = 750 + k;
+          2:       offset = (k < 20) ? 520 + k : 700 + k;
+          default: offset = 500 + 6 * k;
+        endcase
+        while (cycle < record.last_edge + offset - 1) step();
+        send_write(record.page_number, written[k], content[written[k]], '1);
+      end
+      wait_idle();
+      if (last_page_restarts != 1) fail($sformatf("rescore page %0d: %0d restarts", p, last_page_restarts));
+    end
+    if (pages_checked != 4) fail($sformatf("%0d pages checked, 4 sent", pages_checked));
   endtask
 
   task automatic run_reset();
@@ -1199,6 +1504,7 @@ module prc_tb;
     pulse_reset(5, page, 0);
     wait_idle();
     if (resets_done != 8) fail("resets missing");
+    if (writes_early_next == 0) fail("no write for the next page before its first beat");
     if (pages_checked != 9) fail($sformatf("%0d pages checked after resets, 9 expected", pages_checked));
   endtask
 
@@ -1238,6 +1544,7 @@ module prc_tb;
       step();
     end
     if (pages_checked != 16 + extra) fail("random pages missing");
+    if (writes_early_next == 0) fail("no write for the next page before its first beat");
   endtask
 
   // Directed selection pages, each with one merged write during FILL. The
@@ -1350,10 +1657,11 @@ module prc_tb;
   // ==========================================================================
 
   task automatic finish_run();
-    $display("pages %0d (exact %0d), restarts 0/1/2: %0d/%0d/%0d, forced raw lines %0d, writes %0d (merged %0d, unmerged %0d, latency checked %0d), drain writes %0d, worst page %0d cycles, worst trailer %0d cycles (%0d timed)",
+    $display("pages %0d (exact %0d), restarts 0/1/2: %0d/%0d/%0d, forced raw lines %0d, writes %0d (within the contract %0d, early for the next page %0d, merged %0d, unmerged %0d, latency checked %0d, entry waits %0d at most %0d cycles after the free, held back %0d), drain writes %0d, worst page %0d cycles, worst trailer %0d cycles (%0d timed)",
              pages_checked, pages_exact, restart_pages[0], restart_pages[1], restart_pages[2], forced_raw_lines,
-             writes_accepted, acks_merged, acks_unmerged, acks_checked_latency, drain_writes, worst_page_cycles,
-             trailer_cycles, trailers_timed);
+             writes_accepted, writes_in_contract, writes_early_next, acks_merged, acks_unmerged, acks_checked_latency,
+             acks_bound_checked, worst_entry_wait, writes_held_back, drain_writes, worst_page_cycles, trailer_cycles,
+             trailers_timed);
     if (errors == 0 && pages_checked > 0) $display("BENCH PASS");
     else begin
       $display("BENCH FAIL: %0d failures", errors);
@@ -1384,6 +1692,8 @@ module prc_tb;
       "phase_writes": run_phase_writes();
       "restarts":     run_restarts();
       "dirty_sweep":  run_dirty_sweep();
+      "fill_race":    run_fill_race();
+      "rescore_picks": run_rescore_picks();
       "reset":        run_reset();
       "random":       run_random();
       default:        fail($sformatf("unknown test %s", test_name));
