@@ -6,15 +6,41 @@
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# Port budgets follow the built tree, so the SDC is sourced again after it
-# and timing is repaired there (cts_repair.tcl). The macros' clock pins are
-# kept off the tree builder and hung on the register tree afterwards
-# (cts_detach.tcl, cts_macro_clocks.tcl).
-export PRE_CTS_TCL            = $(PRC_SCRIPTS)/cts_detach.tcl
+# The tree is built by script before the tree builder runs (cts_tree.tcl):
+# a root buffer at the clk pin, a centre buffer, trunk buffers, tap buffers,
+# branch buffers and leaf drivers, every sink at the same depth. Clock gates
+# are cloned per register cluster and stand at the leaf level
+# (cts_gate_clones.tcl). The tree builder is pointed at one leaf net, which
+# it skips because that net's driver is on its buffer list, so it adds
+# nothing. Left to find the clock itself, it rebuilt the gates' nets.
+export PRE_CTS_TCL            = $(PRC_SCRIPTS)/cts_tree.tcl
 export POST_CTS_TCL           = $(PRC_SCRIPTS)/cts_repair.tcl
 export PRC_SDC_FILE           = $(PRC_ROOT)/constraints/prc_func.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export CTS_ARGS               = -clk_nets clock_leaf_0_net -buf_list BUFx6f_ASAP7_75t_L
+
+# Tree cells and fanouts
+# Gates and their clones are ICGx8DC, which drives a cluster of 20 registers
+# within the slew limit where the RTL's ICGx1 does not.
+export PRC_CTS_ROOT_CELL      = BUFx24_ASAP7_75t_L
+export PRC_CTS_TRUNK_CELL     = BUFx24_ASAP7_75t_L
+export PRC_CTS_TAP_CELL       = BUFx24_ASAP7_75t_L
+export PRC_CTS_BRANCH_CELL    = BUFx16f_ASAP7_75t_L
+export PRC_CTS_LEAF_CELL      = BUFx6f_ASAP7_75t_L
+export PRC_CTS_GATE_CELL      = ICGx8DC_ASAP7_75t_L
+export PRC_CTS_MACRO_CELL     = BUFx24_ASAP7_75t_L
+export PRC_CTS_TRUNKS         = 4
+export PRC_CTS_TAPS           = 16
+export PRC_CTS_BRANCH_FANOUT  = 5
+export PRC_CTS_LEAF_CLUSTER   = 20
+export PRC_CTS_GATE_CLUSTER   = 20
+export PRC_CTS_CLUSTER_SPAN   = 40
+export PRC_CTS_CLOCK_LAYER    = M6
+
+# The macros' clock pins are kept off the tree and hung on it afterwards,
+# each behind a buffer of its own (cts_detach.tcl, cts_macro_clocks.tcl).
+# Port budgets follow the built tree, so the SDC is sourced again after it
+# and timing is repaired there (cts_repair.tcl).
 
 # Repair
 # Setup is repaired against the slow corner and hold against the fast one,
@@ -43,6 +69,14 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # The router stops after 5 iterations to bound the run on this block; what
 # is left is counted at sign-off.
 export DETAILED_ROUTE_END_ITERATION = 5
+
+# ----------------------------------------------------------------------------
+# Repair after routing
+# ----------------------------------------------------------------------------
+
+# Setup at SS and hold at FF are repaired on the extracted route, and the
+# changed nets are routed again (route_eco.tcl), with the hold margin above
+# and the iteration limit of the detailed route.
 
 # ----------------------------------------------------------------------------
 # Finishing

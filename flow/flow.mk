@@ -47,10 +47,15 @@ PLACED_ODB := $(PRC_FLOW_DIR)/results/asap7/prc/base/3_place.odb
 # Each stage hashes config.mk only up to the section of the next stage, so
 # that a change of later settings does not start it again.
 PRC_RTL_FILES         := $(addprefix $(PRC_REPO)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PRC_JSON_PATH) 2>/dev/null))
-PRC_SYNTH_SETTINGS     = sed '/^\# Floorplan$$/,$$d' $(PRC_FLOW_SRC)/config.mk;
+PRC_SYNTH_SETTINGS     = sed '/^\# Floorplan$$/,$$d' $(PRC_FLOW_SRC)/config.mk; $(PRC_JSON_SYNTH_KEYS);
 PRC_FLOORPLAN_SETTINGS = sed '/^\# Placement$$/,$$d' $(PRC_FLOW_SRC)/config.mk;
 
-PRC_SYNTH_IN     = $(PRC_JSON_PATH) $(PRC_RTL_FILES) $(PRC_REPO)/constraints/prc_func.sdc
+PRC_SYNTH_IN     = $(PRC_RTL_FILES) $(PRC_REPO)/constraints/prc_func.sdc
+
+# Only the keys that synthesis reads from design.json count, so that a new
+# bench run does not restart the flow.
+PRC_JSON_SYNTH_KEYS = python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	print(json.dumps({k: d.get(k) for k in ("top", "files", "inc", "clocks")}, sort_keys=True))' $(PRC_JSON_PATH)
 PRC_FLOORPLAN_IN = $(PRC_STAMPS)/synth.sha $(PRC_FLOW_SRC)/hw_pin_order.txt \
                    $(addprefix $(PRC_FLOW_SRC)/scripts/,outline.tcl post_floorplan.tcl notch.tcl \
                      pins.tcl scan_swap.tcl macros.tcl short_rows.tcl pdn.tcl power_sources.tcl)
@@ -60,13 +65,16 @@ PRC_PLACE_IN     = $(PRC_STAMPS)/floorplan.sha $(PRC_FLOW_SRC)/config.mk \
 # The back end's settings are in backend.mk, hashed by section like config.mk.
 PRC_CTS_SETTINGS   = sed '/^\# Global route$$/,$$d' $(PRC_FLOW_SRC)/backend.mk;
 PRC_GRT_SETTINGS   = sed '/^\# Detailed route$$/,$$d' $(PRC_FLOW_SRC)/backend.mk;
-PRC_ROUTE_SETTINGS = sed '/^\# Finishing$$/,$$d' $(PRC_FLOW_SRC)/backend.mk;
+PRC_ROUTE_SETTINGS = sed '/^\# Repair after routing$$/,$$d' $(PRC_FLOW_SRC)/backend.mk;
+PRC_ECO_SETTINGS   = sed '/^\# Finishing$$/,$$d' $(PRC_FLOW_SRC)/backend.mk;
 
 PRC_CTS_IN       = $(PRC_STAMPS)/place.sha $(PRC_REPO)/constraints/prc_func.sdc \
-                   $(addprefix $(PRC_FLOW_SRC)/scripts/,cts_detach.tcl cts_macro_clocks.tcl cts_repair.tcl)
+                   $(addprefix $(PRC_FLOW_SRC)/scripts/,cts_tree.tcl cts_gate_clones.tcl cts_detach.tcl \
+                     cts_scan_restitch.tcl cts_macro_clocks.tcl cts_repair.tcl)
 PRC_GRT_IN       = $(PRC_STAMPS)/cts.sha $(PRC_FLOW_SRC)/scripts/grt_layers.tcl
 PRC_ROUTE_IN     = $(PRC_STAMPS)/grt.sha
-PRC_FINAL_IN     = $(PRC_STAMPS)/route.sha $(PRC_FLOW_SRC)/backend.mk \
+PRC_ECO_IN       = $(PRC_STAMPS)/route.sha $(PRC_FLOW_SRC)/scripts/route_eco.tcl
+PRC_FINAL_IN     = $(PRC_STAMPS)/eco.sha $(PRC_FLOW_SRC)/backend.mk \
                    $(addprefix $(PRC_FLOW_SRC)/scripts/,final_layer_rc.tcl final_figures.tcl)
 
 define prc_stamp
@@ -96,7 +104,10 @@ $(PRC_STAMPS)/grt.sha: $(PRC_STAMPS)/cts.sha prc-stamp-always
 $(PRC_STAMPS)/route.sha: $(PRC_STAMPS)/grt.sha prc-stamp-always
 	$(call prc_stamp,$(PRC_ROUTE_IN),$(PRC_ROUTE_SETTINGS))
 
-$(PRC_STAMPS)/final.sha: $(PRC_STAMPS)/route.sha prc-stamp-always
+$(PRC_STAMPS)/eco.sha: $(PRC_STAMPS)/route.sha prc-stamp-always
+	$(call prc_stamp,$(PRC_ECO_IN),$(PRC_ECO_SETTINGS))
+
+$(PRC_STAMPS)/final.sha: $(PRC_STAMPS)/eco.sha prc-stamp-always
 	$(call prc_stamp,$(PRC_FINAL_IN))
 
 # ----------------------------------------------------------------------------
@@ -124,9 +135,19 @@ $(PRC_RESULTS)/5_1_grt.odb: $(PRC_STAMPS)/grt.sha $(PRC_RESULTS)/4_cts.odb
 	$(PRC_ORFS) clean_route
 	$(PRC_ORFS) do-grt
 
-$(PRC_RESULTS)/5_route.odb: $(PRC_STAMPS)/route.sha $(PRC_RESULTS)/5_1_grt.odb
+# The routed database is kept as 5_2_drt.odb, so that a change to the repair
+# after routing starts from it.
+$(PRC_RESULTS)/5_2_drt.odb: $(PRC_STAMPS)/route.sha $(PRC_RESULTS)/5_1_grt.odb
+	rm -f $(PRC_RESULTS)/5_2_*.odb $(PRC_RESULTS)/5_3_fillcell.odb $(PRC_RESULTS)/5_route.*
+	$(PRC_ORFS) do-5_2_route
+	mv $(PRC_RESULTS)/5_2_route.odb $@
+
+# ORFS's run target keeps no exit status, so the result is checked instead.
+$(PRC_RESULTS)/5_route.odb: $(PRC_STAMPS)/eco.sha $(PRC_RESULTS)/5_2_drt.odb
 	rm -f $(PRC_RESULTS)/5_2_route.odb $(PRC_RESULTS)/5_3_fillcell.odb $(PRC_RESULTS)/5_route.*
-	$(PRC_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(PRC_ORFS) run RUN_SCRIPT=$(PRC_FLOW_SRC)/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	@test -s $(PRC_RESULTS)/5_2_route.odb || { echo "FAIL: route_eco.tcl wrote no database"; exit 1; }
+	$(PRC_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Stubs of the fakeram and fakeregfile macros are empty, so the GDS merge
 # allows them (GDS_ALLOW_EMPTY in config.mk).
@@ -149,7 +170,7 @@ final: $(PRC_RESULTS)/6_final.gds
 # ----------------------------------------------------------------------------
 
 .PHONY: place-report layout-picture routed-picture check-floorplan check-floorplan-bad
-.PHONY: clock-trunk-report check-clock-trunk-bad
+.PHONY: clock-trunk-report check-clock-trunk-bad clock-tree-report check-clock-tree-bad
 
 place-report: $(PRC_RESULTS)/3_place.odb
 	$(PRC_ORFS) run RUN_SCRIPT=$(PRC_FLOW_SRC)/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_prc_report
@@ -209,3 +230,33 @@ check-clock-trunk-bad: $(PRC_RESULTS)/6_final.gds
 	    test $$status -ne 0 || { echo "check-clock-trunk-bad: the check passed a trunk on M3"; exit 1; }
 	grep -q "FAIL: trunk wire off M6/M7: .* on M3" $(PRC_WORK)/checks/clock_trunk_bad.log
 	@echo "check-clock-trunk-bad: the check refused the trunk on M3 as expected"
+
+# ----------------------------------------------------------------------------
+# Clock tree skew and slew
+# ----------------------------------------------------------------------------
+
+# Each corner is measured in a session of its own. The slew limit is the
+# specification's clock transition.
+PRC_CLOCK_MAX_SLEW = 60
+PRC_TREE_ODB      ?= $(PRC_RESULTS)/4_cts.odb
+PRC_TREE_RUN       = $(PRC_ORFS) run RUN_SCRIPT=$(PRC_FLOW_SRC)/scripts/clock_tree_report.tcl
+
+clock-tree-report: $(PRC_TREE_ODB)
+	@status=0; for corner in slow fast; do \
+	    env TREE_CORNER=$$corner TREE_ODB=$(abspath $(PRC_TREE_ODB)) TREE_MAX_SLEW=$(PRC_CLOCK_MAX_SLEW) \
+	        $(PRC_TREE_RUN) RUN_LOG_NAME_STEM=4_prc_clock_tree_$$corner > $(PRC_REPORTS)/4_prc_clock_tree_$$corner.rpt 2>&1 \
+	        || status=1; \
+	    sed -n '/^Clock tree of clk/,$$p' $(PRC_REPORTS)/4_prc_clock_tree_$$corner.rpt; \
+	done; exit $$status
+
+# The bad case swaps the first tap buffer for a BUFx2. The check must fail,
+# and for the slew below that tap.
+check-clock-tree-bad: $(PRC_TREE_ODB)
+	@mkdir -p $(PRC_WORK)/checks
+	env TREE_CORNER=slow TREE_ODB=$(abspath $(PRC_TREE_ODB)) TREE_MAX_SLEW=$(PRC_CLOCK_MAX_SLEW) \
+	    TREE_EDIT=$(PRC_REPO)/tests/cases/clock_tree_bad/edit.tcl \
+	    $(PRC_TREE_RUN) RUN_LOG_NAME_STEM=4_prc_clock_tree_bad > $(PRC_WORK)/checks/clock_tree_bad.log 2>&1; \
+	    status=$$?; sed -n '/^Clock tree of clk/,$$p' $(PRC_WORK)/checks/clock_tree_bad.log; \
+	    test $$status -ne 0 || { echo "check-clock-tree-bad: the check passed a weak tap buffer"; exit 1; }
+	grep -q "^FAIL: clock slew [0-9.]* ps at clock_\(tap_0_0\|branch_0_[0-9]*\)/" $(PRC_WORK)/checks/clock_tree_bad.log
+	@echo "check-clock-tree-bad: the check refused the weak tap buffer as expected"

@@ -21,6 +21,8 @@ foreach inst [$block getInsts] {
 puts "Macro clock pins detached: [llength $::prc_macro_clocks]"
 
 # Clock wire estimate
-# The platform's clock estimate (51 ohm/um) is far above the upper layers',
-# so the tree is sized for M5, the lowest layer its leaf nets are kept above.
-set_wire_rc -clock -layer M5
+# The platform's clock estimate (51 ohm/um) is far above the upper layers'.
+# It applies only to clock nets without a register pin, which global route
+# keeps on M6 and M7 (grt_layers.tcl), so the tree is sized for M6. Leaf nets
+# take the signal estimate.
+set_wire_rc -clock -layer $::env(PRC_CTS_CLOCK_LAYER)

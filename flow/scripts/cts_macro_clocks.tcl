@@ -4,16 +4,16 @@
 
 # The macros' clock pins are detached before the tree is built
 # (cts_detach.tcl). Each macro now gets a buffer of its own beside its pins,
-# fed from the net above the nearest leaf buffer of the free register tree,
-# so that it is clocked at about the registers' depth. Hanging the pins on a
-# leaf net itself gave slews of 180 ps there.
+# fed from the net above the nearest leaf driver (leaf buffer or clock gate),
+# so that it is clocked at the registers' depth. Hanging the pins on a leaf
+# net itself gave slews of 180 ps there.
 set block        [ord::get_db_block]
 set dbu          [$block getDbUnitsPerMicron]
-set ::prc_clock_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set ::prc_clock_buffer [[ord::get_db] findMaster $::env(PRC_CTS_MACRO_CELL)]
 set ::prc_macro_buffers 0
 
 # ----------------------------------------------------------------------------
-# Clock network helpers
+# Clock network procedures
 # ----------------------------------------------------------------------------
 
 proc is_clock_buffer {inst} {
@@ -32,6 +32,7 @@ proc output_net {inst} {
 }
 
 proc input_iterm {inst} {
+    if {[is_clock_gate $inst]} { return [$inst findITerm CLK] }
     foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { return $iterm }
     }
@@ -49,8 +50,8 @@ proc center {box} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Leaf nets of the free register tree, with the buffer that drives each.
-proc free_leaf_nets {root} {
+# Leaf nets of the register tree, driven by a buffer or a clock gate
+proc leaf_nets {root} {
     set leaves {}
     set pending [list $root]
     while {[llength $pending]} {
@@ -60,14 +61,15 @@ proc free_leaf_nets {root} {
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
-            if {[is_clock_buffer $inst]} {
+            if {[is_clock_buffer $inst] || ([is_clock_gate $inst] && [[$iterm getMTerm] getName] eq "CLK")} {
                 set next [output_net $inst]
                 if {$next ne "NULL"} { lappend pending $next }
             } elseif {![is_clock_gate $inst] && ![[$inst getMaster] isBlock]} {
                 set has_register 1
             }
         }
-        if {$has_register && [net_driver $net] ne "NULL" && [is_clock_buffer [net_driver $net]]} {
+        set driver [net_driver $net]
+        if {$has_register && $driver ne "NULL" && ([is_clock_buffer $driver] || [is_clock_gate $driver])} {
             lappend leaves $net
         }
     }
@@ -108,7 +110,7 @@ dict for {key pins} $macro_pins {
 
     set best ""
     set best_distance ""
-    foreach leaf [free_leaf_nets $root] {
+    foreach leaf [leaf_nets $root] {
         lassign [center [[net_driver $leaf] getBBox]] x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$best eq "" || $distance < $best_distance} {

@@ -28,12 +28,21 @@ report_worst_slack -min
 # Repair
 # ----------------------------------------------------------------------------
 
+# A gate's enable reaches every clone of the gate across its unit, so those
+# nets are buffered before timing repair.
+repair_design
+
 # Setup is repaired at the slow corner and hold at both, in one session.
-# Some 11,000 endpoints start short of hold (about 4,300 of them scan shift
-# inputs across branches of the tree). Hold repair took 6,000 iterations to
-# bring TNS from -155 to -49 ns and then gained 6 ns in the next 3,000, so it
-# is stopped there.
+# On the stock tree, hold repair brought TNS from -155 to -49 ns in 6,000
+# iterations and gained 6 ns in the next 3,000, so it is capped there.
 repair_timing_helper -max_buffer_percent 10 -max_iterations 6000
+detailed_placement
+estimate_parasitics -placement
+
+# Legalising the hold buffers moved cells by up to 50 um and left setup
+# misses of 35 to 55 ps at the page macros and the scan outputs, so setup
+# is repaired once more.
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 2000
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

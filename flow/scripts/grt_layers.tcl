@@ -8,6 +8,11 @@
 set_routing_layers -clock M6-M7
 
 # With the stock reduction of 0.25 on every layer, the first global route of
-# the 82,000 cells overflowed and each extra iteration took a minute, so the
-# reduction is lowered to 0.15 and detailed routing takes the rest.
-set_global_routing_layer_adjustment M2-M7 0.15
+# the 82,000 cells overflowed and each extra iteration took a minute. At 0.15
+# on every layer it routed, but detailed routing then spent 50 minutes on its
+# first pass and left 27,372 violations, 60% of them on M2 and 26% on M3,
+# while M5 to M7 were at most 22% used. M2 and M3 are therefore reduced more,
+# to push wires up.
+set_global_routing_layer_adjustment M2 0.40
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-M7 0.15

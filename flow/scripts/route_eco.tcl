@@ -1,0 +1,117 @@
+# ============================================================================
+# route_eco.tcl                 Post-route setup and hold repair
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_drt.odb 5_1_grt.sdc
+
+# Port budgets against the built tree
+set ::clock_tree_built 1
+source $::env(PRC_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+    set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# ----------------------------------------------------------------------------
+# Timing on the routed wires
+# ----------------------------------------------------------------------------
+
+# One extraction is read once for each corner, since a single read_spef
+# leaves the fast corner's hold a few ps off.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_2_drt.spef
+write_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+
+puts "ECO start: extracted"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_tns -min
+
+# ----------------------------------------------------------------------------
+# Snapshot
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+array set before_place {}
+foreach inst [$block getInsts] {
+    set before_place([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+array set before_pins {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set pins {}
+    foreach iterm [$net getITerms] { lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+    set before_pins([$net getName]) [lsort $pins]
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# The resizer estimates the nets it changes from the global route, so the
+# repair runs on those estimates, and the routed result is judged again
+# after the incremental route.
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_timing_helper -setup -max_buffer_percent 2
+repair_timing_helper -hold -max_buffer_percent 4
+detailed_placement
+check_placement -verbose
+
+# Wires of every net whose pins changed or moved are taken off, so that the
+# router lays them again.
+set touched 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    set pins {}
+    set moved 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+        set key [$inst getName]
+        if {![info exists before_place($key)] ||
+            [lindex $before_place($key) 0] ne [$inst getLocation] ||
+            [lindex $before_place($key) 1] ne [[$inst getMaster] getName]} {
+            set moved 1
+        }
+    }
+    if {$moved || ![info exists before_pins($name)] || $before_pins($name) ne [lsort $pins]} {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        incr touched
+    }
+}
+puts "ECO nets to route again: $touched"
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# ----------------------------------------------------------------------------
+# Incremental detailed route
+# ----------------------------------------------------------------------------
+
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+
+# ----------------------------------------------------------------------------
+# Result
+# ----------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+
+puts "ECO end: extracted"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_tns -min
+
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
