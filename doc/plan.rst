@@ -567,11 +567,33 @@ encoder retest and packing           lane result register, line buffer and
 6.1 Clock tree
 --------------
 
-The clock enters on the west edge. A trunk on M6 and M7 runs from the pin to
-16 tap buffers near the register clusters, which drive the leaf buffers. Every clock net above the
-leaf buffers is routed on M6 and M7 only. The 27 macro clock pins are leaves
-of the register tree, not of a tree of their own, so that macros and registers
-see the same latency. Clock slew is at most 60 ps at every pin.
+The clock tree is built by script at the clock-tree stage, before the flow's
+tree builder, which then adds nothing. The clock enters on the west edge. The
+levels below are placed at the centres of their loads, and every register and
+clock gate sits at the same depth.
+
+==============  ========================  =======  ================================
+Level           Cell                      Count    Drives
+==============  ========================  =======  ================================
+root            ``BUFx24_ASAP7_75t_L``    1        the centre buffer, from the pin
+centre          ``BUFx24_ASAP7_75t_L``    1        2 half buffers
+half            ``BUFx24_ASAP7_75t_L``    2        4 trunk buffers in all
+trunk           ``BUFx24_ASAP7_75t_L``    4        16 tap buffers in all
+tap             ``BUFx24_ASAP7_75t_L``    16       the branch buffers of its region
+branch          ``BUFx16f_ASAP7_75t_L``   144      up to 5 leaf buffers or gates
+leaf            ``BUFx6f_ASAP7_75t_L``    166      up to 20 free registers each
+clock gate      ``ICGx8DC_ASAP7_75t_L``   493      up to 20 gated registers each
+macro buffer    ``BUFx24_ASAP7_75t_L``    19       the macro clock pins
+==============  ========================  =======  ================================
+
+Every clock net above the leaf drivers is routed on M6 and M7 only, and the
+tree is sized for M6 wire. The 27 macro clock pins are hung on the register
+tree after it is built, behind buffers of their own fed from the nearest leaf
+driver, so that macros and registers see about the same latency. Clock slew
+is at most 60 ps at every pin. At the clock-tree stage of run C4, register
+skew is 38 ps at SS (insertion 279 to 317 ps) and 23 ps at FF, the macro
+pins arrive about 23 ps after the registers at SS, the registers at the ports
+spread by 23 ps at SS, and the worst clock slew is 46 ps at SS.
 
 6.2 Clock gates
 ---------------
@@ -591,8 +613,14 @@ registers below, 44 gates in all at the first synthesis.
 * the egress assembly register
 
 Yosys's ``clockgate`` pass was not used, because it ties the test enable low,
-which would stop scan shift through the gated registers. The gates sit below
-the leaf buffers, so their output nets are leaf nets.
+which would stop scan shift through the gated registers. At the clock-tree
+stage each gate is cloned once for every cluster of up to 20 of its
+registers, and the gates and clones become ``ICGx8DC_ASAP7_75t_L``, because an
+``ICGx1`` cannot drive a cluster within the slew limit. The 44 gates become
+493, each at leaf level beside its registers with the same enable and test
+enable, so that a gate's clock arrives with the leaf drivers' and its enable
+path keeps nearly the whole cycle. A gate high in the tree, as the flow's
+tree builder left them, had its clock 260 ps before its registers'.
 
 6.3 Reset
 ---------
@@ -621,7 +649,10 @@ Scan is full. Synthesis maps the registers to plain flops that have a scan
 twin, and a script swaps each for its ``SDFHx*`` twin at the floorplan stage.
 The kit's scan flops have no asynchronous reset and only a QN output, which the
 synchronous reset of the design allows. A second script stitches 16 chains
-by placement after global placement. The first synthesis has 11,402 flops,
+by placement after global placement, and once the clock tree is built they
+are stitched again in the order of the tree's leaves, so that neighbours on a
+chain share a leaf or a tap and the shift paths need little hold repair. Each
+chain ends at its northern end next to its ``scan_out`` pin. The first synthesis has 11,402 flops,
 of which 370 drive nothing at the top (the scheme and match outputs of lanes 4
 to 7, which hierarchical synthesis keeps) and are removed at the floorplan, so
 11,032 flops are swapped and the chains hold 689 or 690 flops each (run R3). The RTL declares ``scan_in`` and
@@ -1110,7 +1141,13 @@ Vt mix                                SLVT at most 35% of the logic cells       
 power sources                         M9 feed points on their own straps at a     ``check-power-sources``
                                       50 um pitch, none in the notch
 clock-trunk wire length by layer      all trunk wire on M6 and M7                 ``clock-trunk-report``
+clock tree skew, insertion and slew   clock slew at most 60 ps, at SS and FF,     ``clock-tree-report``
+                                      each corner in its own session, with the
+                                      spread at the port registers
 ====================================  ==========================================  ========================
+
+The four-state and scan shift simulations also run on the final netlist
+(``xprop-final``, ``scan-shift-final``).
 
 Each own check is shown to fail once on a bad input kept under
 ``tests/cases/``, by a target of the same name with ``-bad`` appended
