@@ -673,7 +673,23 @@ write-data buffer and holds no cells, rows, pins or wires of this block. The
 inner corner is at (103.68, 95.04) um from the southwest corner. OpenROAD takes
 the polygon as the die, so rows are made only inside the L, and the flow adds a
 hard placement blockage and obstructions on every layer over the notch. Section
-9.1 derives the size, which is fixed at RTL freeze from the synthesized area.
+9.1 derives the size.
+
+The RTL is frozen at commit 513d8e8, and the outline below, which 50%
+utilization gives on its synthesized netlist (run R4), is fixed from then on.
+The synthesized netlist has 8,064 um2 of standard cells, 831 um2 more once
+the flops are swapped for scan flops, and 3,059 um2 of macros. A later RTL
+change needs a reason from a report, a review or a failing test.
+
+=====================  ======================================================
+Item                   Value
+=====================  ======================================================
+die                    172.80 x 172.80 um, notch 69.12 x 77.76 um
+inner corner           (103.68, 95.04) um
+die area               24,485 um2
+core                   1.08 um inside the die edge and the notch
+core area              23,743 um2 (sized for 23,908 um2, with the side on the grid)
+=====================  ======================================================
 
 7.2 Regions
 -----------
