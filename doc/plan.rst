@@ -1043,7 +1043,30 @@ bench-design-faults`` runs the bench on patched copies of the RTL kept under
 ``tests/cases/``: a filled check one cycle stale, which ``fill_race`` catches
 by the bytes left in the next page and by the table check, and a rescore
 sweep that writes no cost row, which ``rescore_picks`` catches by the header
-bases.
+bases, and an ENCODE that starts without waiting for the egress to go idle,
+which ``config`` catches through its 1,200-cycle stall over a trailer.
+
+Sign-off's mutant draw leaves three survivors, each equivalent at the ports
+for the reason below. An RTL assertion, run in every bench run on the RTL,
+checks the fact that each reason rests on.
+
+==================================  ==========================================  ==========================
+Mutation                            Why no port can see it                      Assertion
+==================================  ==========================================  ==========================
+``load_exists`` stuck at 1 for      C is at least 1 at every SELECT start,      C between 1 and 64 at
+header base 0                       because line 0's first segment always       SELECT start
+                                    becomes candidate 0, so base 0 always
+                                    exists
+slot-map bank 1 enable stuck at 1   ENCODE of the next page starts only once    no slot-map write while a
+                                    the egress is idle, after all 64 reads of   trailer read is issued
+                                    the trailer, so the extra writes into
+                                    bank 1 come from a bank-0 page and are
+                                    rewritten before bank 1 is read
+selection group 1 clock gate        with C at 8 or less, candidates 8 to 15     every pick is eligible
+enable stuck at 1                   are ineligible and their keys are the
+                                    maximum whatever the sums hold, and the
+                                    sums clear at the first line of a round
+==================================  ==========================================  ==========================
 
 11.2 Model of host writes
 -------------------------

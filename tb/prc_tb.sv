@@ -1089,7 +1089,10 @@ module prc_tb;
     wait_idle();
 
     // Tag changes between pages while the trailer stalls
-    trailer_stall = 300;
+    // The stall outlasts FILL, SCORE and SELECT of the next page (about 950
+    // cycles at 64 candidates), so that page is ready to encode while the
+    // trailer still reads its own slot-map bank.
+    trailer_stall = 1200;
     for (int p = 0; p < 5; p++) begin
       send_config(1, 16'ha000 + p);
       send_config(0, (p == 2) ? 8'h00 : 8'hff);
