@@ -9,7 +9,7 @@ SIGNOFF_JOBS   ?= 8
 
 .PHONY: all ci signoff-function signoff-early signoff lint
 
-all: place
+all: final
 
 include tb/tb.mk
 include model/murphi/model.mk
@@ -33,5 +33,7 @@ signoff-early: place
 # Full sign-off, outside CI
 # ----------------------------------------------------------------------------
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/prc
+# --record renews runs/signoff.csv, which is committed after a change that
+# moves the figures.
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/prc $(SIGNOFF_ARGS)

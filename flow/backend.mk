@@ -74,9 +74,12 @@ export DETAILED_ROUTE_END_ITERATION = 5
 # Repair after routing
 # ----------------------------------------------------------------------------
 
-# Setup at SS and hold at FF are repaired on the extracted route, and the
-# changed nets are routed again (route_eco.tcl), with the hold margin above
-# and the iteration limit of the detailed route.
+# Setup at SS and hold at FF are repaired (route_eco.tcl) with the hold
+# margin above, and the changed nets are routed again. The detailed route
+# that follows also carries on with the violations that the first one left,
+# so it gets more iterations. Each takes a few minutes once fewer than a few
+# thousand violations remain.
+export PRC_ECO_ROUTE_ITERATIONS = 12
 
 # ----------------------------------------------------------------------------
 # Finishing

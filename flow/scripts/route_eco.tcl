@@ -56,16 +56,18 @@ foreach net [$block getNets] {
 
 # The resizer estimates the nets it changes from the global route, so the
 # repair runs on those estimates, and the routed result is judged again
-# after the incremental route.
-global_route -start_incremental
+# after the incremental route. Repair inside the incremental window stopped
+# global route with GRT-0228, so only the legalisation runs inside it.
 estimate_parasitics -global_routing
 repair_timing_helper -setup -max_buffer_percent 2
 repair_timing_helper -hold -max_buffer_percent 4
+global_route -start_incremental
 detailed_placement
 check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # Wires of every net whose pins changed or moved are taken off, so that the
-# router lays them again.
+# detailed router lays them again along the new guides.
 set touched 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
@@ -90,14 +92,19 @@ foreach net [$block getNets] {
 }
 puts "ECO nets to route again: $touched"
 
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
 # ----------------------------------------------------------------------------
 # Incremental detailed route
 # ----------------------------------------------------------------------------
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
+    -droute_end_iter $::env(PRC_ECO_ROUTE_ITERATIONS) -verbose 1]
+detailed_route {*}$route_args
+
+# Antennas on the rerouted nets
+if {[repair_antennas]} {
+    detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
 
 # ----------------------------------------------------------------------------
 # Result
