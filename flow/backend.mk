@@ -75,10 +75,9 @@ export DETAILED_ROUTE_END_ITERATION = 5
 # ----------------------------------------------------------------------------
 
 # Setup at SS and hold at FF are repaired (route_eco.tcl) with the hold
-# margin above, and the changed nets are routed again. The detailed route
-# that follows also carries on with the violations that the first one left,
-# so it gets more iterations. Each takes a few minutes once fewer than a few
-# thousand violations remain.
+# margin above, and the design is routed again along the updated guides,
+# with more iterations than the first detailed route. The stage is switched
+# by PRC_ECO_REPAIR in flow.mk.
 export PRC_ECO_ROUTE_ITERATIONS = 12
 
 # ----------------------------------------------------------------------------

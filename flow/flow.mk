@@ -66,7 +66,7 @@ PRC_PLACE_IN     = $(PRC_STAMPS)/floorplan.sha $(PRC_FLOW_SRC)/config.mk \
 PRC_CTS_SETTINGS   = sed '/^\# Global route$$/,$$d' $(PRC_FLOW_SRC)/backend.mk;
 PRC_GRT_SETTINGS   = sed '/^\# Detailed route$$/,$$d' $(PRC_FLOW_SRC)/backend.mk;
 PRC_ROUTE_SETTINGS = sed '/^\# Repair after routing$$/,$$d' $(PRC_FLOW_SRC)/backend.mk;
-PRC_ECO_SETTINGS   = sed '/^\# Finishing$$/,$$d' $(PRC_FLOW_SRC)/backend.mk;
+PRC_ECO_SETTINGS   = sed '/^\# Finishing$$/,$$d' $(PRC_FLOW_SRC)/backend.mk; echo PRC_ECO_REPAIR=$(PRC_ECO_REPAIR);
 
 PRC_CTS_IN       = $(PRC_STAMPS)/place.sha $(PRC_REPO)/constraints/prc_func.sdc \
                    $(addprefix $(PRC_FLOW_SRC)/scripts/,cts_tree.tcl cts_gate_clones.tcl cts_detach.tcl \
@@ -142,11 +142,21 @@ $(PRC_RESULTS)/5_2_drt.odb: $(PRC_STAMPS)/route.sha $(PRC_RESULTS)/5_1_grt.odb
 	$(PRC_ORFS) do-5_2_route
 	mv $(PRC_RESULTS)/5_2_route.odb $@
 
-# ORFS's run target keeps no exit status, so the result is checked instead.
+# The repair after routing is off: its incremental detailed route re-laid
+# every net over the existing wires and stood at 2.2 million violations after
+# 10 minutes of its first iteration (run R9). The routed database then goes
+# to fill as it is. ORFS's run target keeps no exit status, so the repair's
+# result is checked instead.
+PRC_ECO_REPAIR ?= 0
+
 $(PRC_RESULTS)/5_route.odb: $(PRC_STAMPS)/eco.sha $(PRC_RESULTS)/5_2_drt.odb
 	rm -f $(PRC_RESULTS)/5_2_route.odb $(PRC_RESULTS)/5_3_fillcell.odb $(PRC_RESULTS)/5_route.*
+ifeq ($(PRC_ECO_REPAIR),1)
 	$(PRC_ORFS) run RUN_SCRIPT=$(PRC_FLOW_SRC)/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_2_eco
 	@test -s $(PRC_RESULTS)/5_2_route.odb || { echo "FAIL: route_eco.tcl wrote no database"; exit 1; }
+else
+	cp $(PRC_RESULTS)/5_2_drt.odb $(PRC_RESULTS)/5_2_route.odb
+endif
 	$(PRC_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Stubs of the fakeram and fakeregfile macros are empty, so the GDS merge

@@ -34,23 +34,6 @@ report_tns
 report_tns -min
 
 # ----------------------------------------------------------------------------
-# Snapshot
-# ----------------------------------------------------------------------------
-
-set block [ord::get_db_block]
-array set before_place {}
-foreach inst [$block getInsts] {
-    set before_place([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-array set before_pins {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set pins {}
-    foreach iterm [$net getITerms] { lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
-    set before_pins([$net getName]) [lsort $pins]
-}
-
-# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
@@ -66,34 +49,23 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# Wires of every net whose pins changed or moved are taken off, so that the
-# detailed router lays them again along the new guides.
+# Every signal wire is taken off and the router lays the whole design again
+# along the guides. Taking off only the changed nets' wires left the router
+# re-laying every net over the old wires, with 2.2 million violations.
+set block [ord::get_db_block]
 set touched 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
-    set name [$net getName]
-    set pins {}
-    set moved 0
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        lappend pins [$inst getName]/[[$iterm getMTerm] getName]
-        set key [$inst getName]
-        if {![info exists before_place($key)] ||
-            [lindex $before_place($key) 0] ne [$inst getLocation] ||
-            [lindex $before_place($key) 1] ne [[$inst getMaster] getName]} {
-            set moved 1
-        }
-    }
-    if {$moved || ![info exists before_pins($name)] || $before_pins($name) ne [lsort $pins]} {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
         incr touched
     }
 }
-puts "ECO nets to route again: $touched"
+puts "ECO wires taken off: $touched nets"
 
 # ----------------------------------------------------------------------------
-# Incremental detailed route
+# Detailed route again
 # ----------------------------------------------------------------------------
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
