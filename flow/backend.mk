@@ -84,5 +84,5 @@ export PRC_ECO_ROUTE_ITERATIONS = 12
 # Finishing
 # ----------------------------------------------------------------------------
 
-export PRE_FINAL_REPORT_TCL   = $(PRC_SCRIPTS)/final_layer_rc.tcl
+export PRE_FINAL_REPORT_TCL   = $(PRC_SCRIPTS)/final_setup.tcl
 export POST_FINAL_REPORT_TCL  = $(PRC_SCRIPTS)/final_figures.tcl

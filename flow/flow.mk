@@ -75,7 +75,7 @@ PRC_GRT_IN       = $(PRC_STAMPS)/cts.sha $(PRC_FLOW_SRC)/scripts/grt_layers.tcl
 PRC_ROUTE_IN     = $(PRC_STAMPS)/grt.sha
 PRC_ECO_IN       = $(PRC_STAMPS)/route.sha $(PRC_FLOW_SRC)/scripts/route_eco.tcl
 PRC_FINAL_IN     = $(PRC_STAMPS)/eco.sha $(PRC_FLOW_SRC)/backend.mk \
-                   $(addprefix $(PRC_FLOW_SRC)/scripts/,final_layer_rc.tcl final_figures.tcl)
+                   $(addprefix $(PRC_FLOW_SRC)/scripts/,final_setup.tcl final_layer_rc.tcl final_obstructions.tcl final_figures.tcl)
 
 define prc_stamp
 	@mkdir -p $(PRC_STAMPS)

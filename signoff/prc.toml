@@ -64,7 +64,7 @@ reason = "scan flops are swapped after the floorplan and the 16 chains are stitc
 # ----------------------------------------------------------------------------
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 
 # Bump feed points on the M9 straps at a 50 um pitch, as written by
 # flow/scripts/power_sources.tcl at the floorplan.
