@@ -20,8 +20,15 @@ R3    placement    465a2ac   +2.1       0        pre-CTS   19%*      n/a    12,8
 R4    placement    513d8e8   +6.5       0        pre-CTS   n/r       n/a    n/r         65,829   r03_first_back_end
 R5    clock tree   513d8e8   -48        -611     -70       n/a       n/a    n/r         82,484   r03_first_back_end
 R6    global rte   513d8e8   -118       n/r      n/r       0         n/a    n/r         82,484   r03_first_back_end
+R7    detail rte   513d8e8   n/r        n/r      n/r       0         27k**  n/r         82,484   r04_designed_tree_and_route
+R8    global rte   513d8e8   n/r        n/r      n/r       0         n/a    n/r         82,484   r04_designed_tree_and_route
+C4    clock tree   513d8e8   +0.5       0        +0.5      n/a       n/a    n/r         n/r      r04_designed_tree_and_route
+R9    GDS          513d8e8   -59.3      -1,678   +2.7      0         3      n/r         75,309   r04_designed_tree_and_route
 ====  ===========  ========  =========  =======  ========  ========  =====  ==========  =======  ====================
 
-Hold is the worst slack at FF in ps. Area at placement counts standard cells and macros. An asterisk marks the
+Hold is the worst slack at FF in ps. DRC counts the router's violations; two
+asterisks mark a run stopped after the router's first iteration. R9's timing
+is sign-off's on the extracted route, with its flow at commit 219403b, and
+its cells count logic cells without fill and taps. Area at placement counts standard cells and macros. An asterisk marks the
 routing overflow that global placement estimates (share of congested tiles),
 not a global-route result. "n/r" marks a figure that was not kept.

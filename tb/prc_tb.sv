@@ -710,12 +710,13 @@ module prc_tb;
       if (hw_ready && hw_ready_rise < 0)   hw_ready_rise  = cycle;
     end
 
-    // Egress hold under back-pressure
-    if (prev_egr_stalled) begin
+    // Egress hold under back-pressure. Outputs are judged only once the
+    // first reset has acted, since a netlist starts from random state.
+    if (prev_egr_stalled && outputs_valid) begin
       if (!egr_valid) fail("egr_valid dropped before the transfer");
       else if (egr_data != prev_egr_data || egr_last != prev_egr_last) fail("egress beat changed before the transfer");
     end
-    prev_egr_stalled = egr_valid && !egr_ready;
+    prev_egr_stalled = outputs_valid && egr_valid && !egr_ready;
     prev_egr_data    = egr_data;
     prev_egr_last    = egr_last;
 
@@ -795,7 +796,7 @@ module prc_tb;
 
     // Acknowledges, then the table up to the previous edge
     commit_seen = 1'b0;
-    if (hw_ack) begin
+    if (hw_ack && outputs_valid) begin
       take_ack();
       last_activity = cycle;
     end
@@ -803,14 +804,14 @@ module prc_tb;
     watch_commits();
 
     // Egress
-    if (egr_valid && egress_beats.size() == 0 && expected_pages.size() > 0) begin
+    if (outputs_valid && egr_valid && egress_beats.size() == 0 && expected_pages.size() > 0) begin
       if (expected_pages[0].header_edge < 0) begin
         expected_pages[0].header_edge = cycle;
         if (expected_pages[0].write_line.size() == 0) expect_clean_page(expected_pages[0]);
       end
     end
-    if (egr_valid && !egr_ready) egress_stall_count++;
-    if (egr_valid && egr_ready) begin
+    if (outputs_valid && egr_valid && !egr_ready) egress_stall_count++;
+    if (outputs_valid && egr_valid && egr_ready) begin
       last_activity = cycle;
       egress_beats.push_back(egr_data);
       egress_edges.push_back(cycle);

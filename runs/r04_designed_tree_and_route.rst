@@ -1,0 +1,107 @@
+.. ============================================================================
+.. r04_designed_tree_and_route.rst  Designed clock tree, routing and GDS
+.. ============================================================================
+
+##################################################
+R7 to R9: Designed clock tree, routing and GDS
+##################################################
+
+These runs take the RTL of commit 513d8e8, frozen since, from the placement of
+R4 to GDS. R7 and R8 keep the stock tree of R5 and were stopped in detailed
+routing. C4 builds the designed tree, and R9 routes it to GDS.
+
+R7: stock tree, global route of R6
+==================================
+
+Detailed routing at 8 threads spent 50 minutes on its first iteration and
+ended it with 27,372 violations, 60% of them on M2 and 26% on M3, at a peak of
+24.7 GB. Global route had left M2 at 41% and M3 at 40% of their capacity,
+and M7 at 4%::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4
+    Short                0   3088    137   1064     25    374
+    eolKeepOut           0   7929      0   1650      0    972
+
+The second iteration had reached 30% after 18 minutes when the run was
+stopped to free the machine for the designed tree. The global-route
+reductions were raised from 0.15 on every layer to 0.40 on M2 and 0.30 on
+M3 (``grt_layers.tcl``).
+
+R8: stock tree, new layer reductions
+====================================
+
+Global route from R5's tree with the new reductions ended with no overflow,
+M2 at 48% and M3 at 43% of their smaller capacity, and 20% less demand on M2
+(195,429 against 244,550 tracks). Detailed routing was stopped in its pin
+access once C4 was ready, so R8 has no routed result.
+
+C4: designed clock tree
+=======================
+
+The tree is built by script (``cts_tree.tcl``) ahead of the tree builder: a
+BUFx24 root at the clk pin, centre, halves, 4 trunk and 16 tap buffers, 144
+branch buffers and 166 leaf buffers, with the 44 clock gates cloned into 493
+ICGx8DC gates at the leaf level (``cts_gate_clones.tcl``) and the 16 chains
+stitched again in tree order (``cts_scan_restitch.tcl``). The figures come
+from ``make clock-tree-report`` on ``4_cts.odb`` and the tree stage's log::
+
+    Clock tree: root, centre, 2 half, 4 trunk, 16 tap, 144 branch, 166 leaf buffers, 493 clock gates
+    Port register skew: 22.9 ps over 1380 registers                     (SS)
+    Worst clock slew:  46.1 ps at u_page_buffer/u_macro_gate/u_cell/CLK (SS)
+    Clock tree check (slow): PASS
+    Clock tree check (fast): PASS
+
+=========================================  ===============  ==================
+Figure                                     R5, stock tree   C4, designed tree
+=========================================  ===============  ==================
+register skew at SS                        287 ps (gates)   38 ps
+register skew at FF                        n/r              23 ps
+insertion at SS                            n/r              279 to 317 ps
+worst clock slew at SS                     84 to 87 ps      46 ps
+hold violators before repair               11,049           2,629
+hold buffers                               4,084            3,949
+setup / hold after repair at the tree      -48 / -70 ps     +0.46 / +0.49 ps
+tree stage run time                        22 min           11 min
+=========================================  ===============  ==================
+
+Most of the hold buffers sit on the page and cost macros' data inputs, which
+need 57.75 ps of hold at FF with the derate (section 2.1 of the
+specification) plus the 10 ps uncertainty. Global route with the new
+reductions ended with no overflow, and setup there read -57.5 ps on 93
+endpoints in the encoder's data register.
+
+Three tree-stage scripts were edited after C4, in comments only. The stage
+was not run again, and its stamp was renewed by hand to save 36 minutes, so
+C4's database stands for the committed scripts.
+
+R9: detailed route, fill and GDS
+================================
+
+Detailed routing of C4's global route at 12 threads took 50 minutes, 13.9 GB
+at its peak, and ended its five iterations with 3 violations (metal spacing
+on M2 and M3), against R7's 27,372 after one::
+
+    [INFO DRT-0199]   Number of violations = 20785.     (iteration 0, 13 min)
+    [INFO DRT-0199]   Number of violations = 3356.
+    [INFO DRT-0199]   Number of violations = 2835.
+    [INFO DRT-0199]   Number of violations = 55.
+    [INFO DRT-0199]   Number of violations = 3.
+    [INFO ANT-0002] Found 0 net violations.
+
+The route has 558,925 um of wire and 810,860 vias. On the extracted route the
+flow read setup -59.3 ps at SS on 93 endpoints of the encoder's data register.
+
+The post-route repair (``route_eco.tcl``) repaired setup on the global-route
+estimate from -59 ps to -2 ps with 8 buffers and hold with 418 buffers, then
+took off the wires of the 5,305 nets whose pins had changed or moved. Its
+detailed route did not treat the rest as routed: it assigned tracks to every
+net again and stood at 2.2 million violations after 10 minutes of its first
+iteration, so it was stopped. The stage is now off by default
+(``PRC_ECO_REPAIR``), and R9 went to fill, the final report and GDS without
+it. A copy with every signal wire taken off and the guides kept (R10) is
+routing as this is written.
+
+The final report first stopped on ODB-1111, because it deletes every routing
+obstruction and those of the polygon die are reserved. ``final_obstructions.tcl``
+now skips them. The GDS was written with the fakeram and fakeregfile cells
+allowed empty.
