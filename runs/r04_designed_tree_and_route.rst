@@ -105,3 +105,78 @@ The final report first stopped on ODB-1111, because it deletes every routing
 obstruction and those of the polygon die are reserved. ``final_obstructions.tcl``
 now skips them. The GDS was written with the fakeram and fakeregfile cells
 allowed empty.
+
+Sign-off of R9
+==============
+
+The whole ``signoff run signoff/prc.toml --record`` of R9's GDS took 40
+minutes at 10 jobs and ended::
+
+    SIGNOFF FAIL prc (not signed off): 20 passed; failed: gatesim, rtl, power, ir,
+      slack, clocks, electrical; open: routing; not applicable: frozen, antenna,
+      rebuilt, levels, faults, record
+
+The checks and their causes are as follows.
+
+=============  =======  ========================================================
+Check          Verdict  Figure and cause
+=============  =======  ========================================================
+slack          fail     setup at SS -59.3 ps on 178 of 24,074 endpoints, TNS
+                        -1.68 ns, from the encoder's select register through 5
+                        wire buffers (160 ps) to its data register; hold met at
+                        every corner, worst +2.7 ps at FF; the list still held
+                        a stale hold row
+electrical     fail     data slew over 90 ps on 644 pins at SS, worst 228 ps at
+                        the SE pin of an original clock gate; no design repair
+                        ran after the tree stage
+ir             error    the workload was named without its seed; run again
+                        alone: 16.4% on VDD and 13.3% on VSS against 2.5%
+power          error    as for ir; run again alone: passed, 121 mW, of which
+                        102 mW in the macros
+gatesim        fail     every run from random starts stopped at cycle 2, where
+                        the bench judged the egress hold before the reset had
+                        acted; the bench now waits for it
+rtl            fail     166 registers of u_select differ and 84 have no
+                        partner, all in unpacked arrays whose words synthesis
+                        joined, so that they pair with the wrong words by name
+clocks         fail     only the stale pending row; the tree passes
+routing        open     3 metal-spacing markers, as the router left them
+drc, lvs       pass     the deck ran on 65 of 324 windows; LVS traced metal and
+                        vias to the cells' pins (no deck for ASAP7)
+equiv, sdc     pass     the final netlist, gate clones included, equals the
+                        synthesized one with scan_en at 0
+=============  =======  ========================================================
+
+Sign-off reads the die and the core as their bounding boxes (29,860 and
+29,118 um2) and so gives 47.7% utilization. On the L-shaped core of
+23,743 um2 the 10,728 um2 of cells and 3,059 um2 of macros fill 58.1%.
+
+The project's own checks on R9 gave the following.
+
+==========================  =======  ==================================================
+Check                       Verdict  Figure
+==========================  =======  ==================================================
+``check-derates``           pass     6 scenarios match the specification
+``check-vt-mix``            pass     SLVT 19.4% of 75,309 cells
+``check-power-sources``     pass     8 points a rail, each on its own M9 strap
+``scan-shift-final``        pass     16 chains of 689 or 690 flops on the final netlist
+``xprop-final``             pass     no control output unknown after reset, final netlist
+``clock-trunk-report``      fail     89.0% of 4,467 um on M6/M7; root to taps 97.2%,
+                                     branch nets 81.5%, 11 short branch nets on M3 only
+==========================  =======  ==================================================
+
+An excerpt of the trunk report::
+
+    clock_root_net        0.00  0.00  0.04  0.10  0.06   71.22   15.68  ...   87.11   99.8
+    clock_trunk_2_net     0.00  0.00  0.25  0.49  0.50    5.91  116.80  ...  123.96   99.0
+    clock_branch_6_3_net  0.00  0.18  5.02  0.00  0.00    0.00    0.00  ...    5.20    0.0
+    all trunk nets        0.00 55.01 260.88 91.77 81.84 1905.24 2071.81 ... 4466.54   89.0
+    Clock trunk check: FAIL (608 trunk wires off M6/M7)
+
+The wire off M6 and M7 on the upper nets is the drop from M6 to the buffers'
+pins. The branch nets are short, and the router took M3 and M4 where their
+guides allowed it. Keeping them on M6 and M7 needs a layer rule in the
+detailed route as well as in the global route.
+
+Not run on R9: the clock-tree check on the routed database (C4's figures
+come from the tree stage).

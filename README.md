@@ -8,52 +8,62 @@ greedily, and streams the page out recompressed on a 256-bit egress. It is
 built flat in ASAP7 for 1.1 GHz at SS, 0.63 V, 100 C with the ten-year aging
 derate, with 19 kit SRAM macros on an L-shaped outline.
 
-![Placed layout, run R3](runs/prc_placed.png)
+![Routed layout, run R9: lanes blue, selection orange, page buffer green, host write purple, encoder brown, egress pink, candidates cyan, ingress olive, macros grey](runs/prc_routed.png)
 
-The design is **not signed off**. It has been placed at full size with setup
-met at SS, and a first pass has taken it through the clock tree and global
-route. Detailed routing, GDS, the hand-off views and a whole sign-off run are
-the next work.
+The design is **not signed off**. Run R9 took the frozen RTL through a
+designed clock tree, detailed routing, fill and GDS, and a whole `signoff
+run` of that GDS was recorded. It misses setup at SS by 59 ps, the 90 ps
+data slew on 644 pins at SS, and the 2.5% static drop (16.4% on VDD).
+Hold passes at every corner. Every miss stands in `signoff/pending` with its
+figure and cause. Figures below come from commit 219403b unless a row names
+another.
 
 ## Targets and results
 
 Figures come from the runs listed in `runs/runs.rst`. Timing figures through
-the macros rest on their typical-only Liberty and are estimates.
+the macros rest on their typical-only Liberty and are estimates, and so are
+power and IR drop, which take the macros' power from their Liberty plus the
+specification's macro powers.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Clock at SS, aged | 909 ps | WNS +2.1 ps, TNS 0 after placement (ideal clock); -48 ps after the tree, -118 ps at global route | R3; R5, R6 (RTL 513d8e8) |
-| Hold at FF | no violation | -70 ps, TNS -40.7 ns after 4,084 hold buffers | R5 |
-| Page cycles, 8 lanes | at most 1,300 | 1,157 (`+test=workload +seed=1`) | bench, bc532b9 |
-| Cells | about 50,000 planned, ceiling 100,000 | 57,937 synthesized, 66,148 placed | R1, R3 |
-| Utilization | 50% at start | 50% sizing, 54.1% after placement | R3 |
-| Outline | L, notch 40% W x 45% H at the northeast | 172.8 x 172.8 um, notch from (103.68, 95.04) | R3 |
-| SLVT share | at most 35% of cells | 21.7% | R3 |
-| Scan | full scan, 16 chains | 11,032 SDFH flops, chains of 689 and 690 | R3, `make scan-shift` |
-| Max transition | 90 ps data, 60 ps clock | 15 pins over 90 ps before repair | R3 |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | signoff `mutants`, bc532b9 |
-| Coverage | 90% lines and branches | passed | signoff `coverage`, f2a1458 |
-| IR drop | 2.5% per rail | not yet run | open |
-| Clock trunk on M6/M7 | all trunk wire | stock tree; 99.5% of trunk guides on M6/M7, 0.5% on M5 | R6, open |
-| Global route overflow | none | 0 | R6 |
+| Clock at SS, aged | 909 ps | WNS -59.3 ps, TNS -1.68 ns on 178 endpoints (encoder data register) | signoff `slack`, R9 |
+| Hold, every corner | no violation | met, worst +2.7 ps at FF | signoff `slack`, R9 |
+| Page cycles, 8 lanes | at most 1,300 | 1,157 (`+test=workload +seed=1`) | bench |
+| Cells | about 50,000 planned | 57,937 synthesized; 75,309 logic cells routed, plus fill and taps | R1, R9 |
+| Outline | L, notch 40% W x 45% H at the northeast | 172.8 x 172.8 um, notch from (103.68, 95.04), core 23,743 um2, frozen | R4 |
+| SLVT share | at most 35% of cells | 19.4% of 75,309 | `make check-vt-mix`, R9 |
+| Scan | full scan, 16 chains | 11,032 SDFH flops, chains of 689 and 690, restitched in tree order | C4 |
+| Clock slew | 60 ps | 46 ps at SS, 37 ps at FF | `make clock-tree-report`, C4 |
+| Register skew | as small as the tree allows | 38 ps at SS, 23 ps at FF; port registers 23 ps | C4 |
+| Clock trunk on M6/M7 | all trunk wire | 89.0% of 4,467 um; 97 to 99.8% on the nets from the root to the taps | `make clock-trunk-report`, R9 |
+| Max transition | 90 ps data | 644 pins over at SS, worst 228 ps | signoff `electrical`, R9 |
+| IR drop | 2.5% per rail | 16.4% VDD, 13.3% VSS at 121 mW (macros 102 mW) | signoff `ir`, R9 |
+| Detailed route | no violation | 3 router violations after 5 iterations | R9 |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20; the 3 survivors are equivalent | signoff `mutants` |
+| Coverage | 90% lines and branches | passed | signoff `coverage`, in CI |
 
 ## Closed and open
 
-Closed: the specification and interface (`doc/`), the design review table,
-the Murphi model of host writes (`make model`), the full RTL with its
-reference model and self-checking testbench (11 runs, all passing), mutants
-above both bars, constraints for the `func` and `shift` modes, and the flow
-through global placement on the designed floorplan with setup met at SS.
+Closed: the specification and interface (`doc/`), the design review table
+(DR1 to DR13), the Murphi model of host writes, the RTL, frozen at commit
+513d8e8 with its outline, the reference model and the self-checking
+testbench (13 runs, 12 of them in sign-off), mutants and coverage in CI,
+constraints for the `func` and `shift` modes, the floorplan, the designed
+clock tree with its check, detailed routing and GDS from `make`, and a whole
+`signoff run` with its record (`runs/signoff.csv`).
 
-Open, as listed in `signoff/pending` with flow figures: setup after the tree
-and hold at FF (the stock tree leaves the clock gates 286 ps ahead of their
-registers), the designed M6/M7 trunk and the 60 ps clock slew at the port,
-detailed routing, GDS and the hand-off views, IR drop, and a whole `signoff
-run`. RTL freeze is not declared yet, because the early-write mask path and
-the hold at the page macros may still call for RTL changes. The four-state
-reset check (`make xprop`) passes on the RTL, the synthesized and the placed
-netlists of commit 513d8e8, and the scan shift simulation passes all 16
-chains of the placed netlist of R3.
+Open, as listed in `signoff/pending`: setup at SS, data slew, IR drop, and
+the trunk-layer target of the project's own clock-trunk report. The timing
+and slew misses remain because no timing or design repair ran after the
+clock-tree stage: repair at global route is off, and the post-route repair
+stage (`flow/scripts/route_eco.tcl`, off by default) did not route its
+changes. Its first version took off only the changed nets' wires and the
+router then laid every net again over the old ones. The present version takes
+off every signal wire and routes along the guides; its trial (R10) had not
+finished at this commit. The drop misses because the grid cannot carry the
+macros' Liberty clock energy (about 80 mW over 27 clock pins) on top of the
+specification's macro powers from 8 feed points a rail.
 
 ## Building and testing
 
@@ -64,18 +74,27 @@ The test command, which CI runs, is
 It calls `make ci`: `signoff run --only lock,design,bench,mutants,coverage`, synthesis
 through global placement, `signoff run --early` on the placed database, and
 the floorplan and scan check with its failing case. From a fresh clone with
-an empty HOME at 6 threads it took 47 minutes at commit 3e30367 and 31 minutes
-at commit 4a1bf79, over the 20 minutes aimed at, mainly in timing-driven
-global placement. Other targets:
+an empty HOME at 6 threads it took 47 minutes at commit 3e30367, 31 minutes
+at commit 4a1bf79 and 41 minutes at commit 7c15816 (on a loaded machine),
+over the 20 minutes aimed at, mainly in timing-driven global placement.
+Other targets:
 
 | Target | What it does |
 |---|---|
+| `make` | the flow to GDS (`make final`); each stage is redone when its inputs' content changes |
 | `make -f tb/tb.mk bench` | builds the testbench with Verilator and runs every case |
+| `make -f tb/tb.mk bench-faults`, `bench-design-faults` | bench checks shown to fail on altered observations and on patched RTL |
 | `make model`, `make model-bad` | Murphi model of host writes, and its broken-rule variants |
-| `make synth`, `make floorplan`, `make place` | the flow stages, redone when their inputs' content changes |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route` | the flow stages one by one |
 | `make check-floorplan` | floorplan, pin, macro, layer and scan targets on the placed database |
-| `make xprop`, `make scan-shift` | four-state reset simulation, scan shift through every chain |
-| `make signoff` | the whole sign-off run |
+| `make clock-tree-report`, `clock-trunk-report` | clock skew, insertion and slew at SS and FF; trunk wire by layer on the routed database |
+| `make xprop`, `xprop-final`, `scan-shift`, `scan-shift-final` | four-state reset simulation, scan shift through every chain, on the placed and final netlists |
+| `make check-derates`, `check-vt-mix`, `check-power-sources` | derates as sign-off reads them, SLVT share, M9 feed points |
+| `make signoff` | the whole sign-off run (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+
+Each own check has a target of the same name with `-bad` appended that shows
+it failing on a bad input kept under `tests/cases/`. The post-route repair
+runs with `make final PRC_ECO_REPAIR=1`.
 
 Required tools: the `signoff` command (the project's sign-off; only its
 SIGNOFF PASS signs the design off), OpenROAD-flow-scripts with the ASAP7
