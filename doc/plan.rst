@@ -764,6 +764,13 @@ section 2.3 the macros draw 19.8 mW, of which 12.0 mW is in the page macros,
 slot-map macros. The 12.0 mW of the page macros sit at the inner corner, where the notch cuts the mesh on two
 sides, so the mesh around the corner must be kept whole.
 
+Sign-off adds these macro powers to the power that the macros' Liberty gives.
+The kit's views charge 1.345 pJ at each clock edge of every macro clock pin,
+about 80 mW over the 27 pins at 1.1 GHz, so sign-off's drop is taken at
+121 mW, of which 102 mW is in the macros (run R9). The grid as built drops
+16.4% on VDD and 13.3% on VSS at that power, and must be made denser around
+the macros before the 2.5% can hold.
+
 ==============
 9. Derivations
 ==============

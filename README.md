@@ -12,11 +12,17 @@ derate, with 19 kit SRAM macros on an L-shaped outline.
 
 The design is **not signed off**. Run R9 took the frozen RTL through a
 designed clock tree, detailed routing, fill and GDS, and a whole `signoff
-run` of that GDS was recorded. It misses setup at SS by 59 ps, the 90 ps
-data slew on 644 pins at SS, and the 2.5% static drop (16.4% on VDD).
-Hold passes at every corner. Every miss stands in `signoff/pending` with its
-figure and cause. Figures below come from commit 219403b unless a row names
-another.
+run` of that GDS was recorded (SIGNOFF FAIL, 20 checks passed). It misses
+setup at SS by 59 ps, the 90 ps data slew on 644 pins at SS, and the 2.5%
+static drop (16.4% on VDD); the router left 3 spacing markers, and the RTL
+check pairs 166 registers of the selection unit with the wrong words. Hold
+passes at every corner, and DRC, LVS, equivalence, crossings, the SDC checks
+and the grid pass. The gate-level bench failed in that run because the bench
+judged an output before reset had acted; with the bench fixed, `signoff run
+--only gatesim` passes all 24 runs on both netlists. Power and IR drop were
+run again alone after the workload's name was corrected. Every miss stands
+in `signoff/pending` with its figure and cause. Figures below come from the
+flow at commit 219403b unless a row names another.
 
 ## Targets and results
 
@@ -40,6 +46,7 @@ specification's macro powers.
 | Max transition | 90 ps data | 644 pins over at SS, worst 228 ps | signoff `electrical`, R9 |
 | IR drop | 2.5% per rail | 16.4% VDD, 13.3% VSS at 121 mW (macros 102 mW) | signoff `ir`, R9 |
 | Detailed route | no violation | 3 router violations after 5 iterations | R9 |
+| Gate-level bench | every run on both netlists | 24 of 24 after the bench fix | signoff `gatesim` alone, R9 |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20; the 3 survivors are equivalent | signoff `mutants` |
 | Coverage | 90% lines and branches | passed | signoff `coverage`, in CI |
 
@@ -53,8 +60,10 @@ constraints for the `func` and `shift` modes, the floorplan, the designed
 clock tree with its check, detailed routing and GDS from `make`, and a whole
 `signoff run` with its record (`runs/signoff.csv`).
 
-Open, as listed in `signoff/pending`: setup at SS, data slew, IR drop, and
-the trunk-layer target of the project's own clock-trunk report. The timing
+Open, as listed in `signoff/pending`: setup at SS, data slew, IR drop, the
+router's 3 markers and the RTL check's register pairing in the selection
+unit's arrays; and the trunk-layer target of the project's own clock-trunk
+report (89.0% on M6/M7, the branch nets' short hops on M3 and M4). The timing
 and slew misses remain because no timing or design repair ran after the
 clock-tree stage: repair at global route is off, and the post-route repair
 stage (`flow/scripts/route_eco.tcl`, off by default) did not route its
