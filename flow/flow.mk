@@ -230,15 +230,16 @@ clock-trunk-report: $(PRC_RESULTS)/6_final.gds
 	set -o pipefail; env TRUNK_ODB=$(PRC_RESULTS)/6_final.odb $(PRC_TRUNK_RUN) \
 	    | tee $(PRC_REPORTS)/6_prc_clock_trunk.rpt
 
-# The bad case moves the clock root's wire down to M3. The check must fail,
-# and for that reason.
+# The bad case lays the clock port's net as 10 um of M3. The check must fail,
+# and on that net, since the routed design itself leaves short hops off
+# M6/M7 (run R9).
 check-clock-trunk-bad: $(PRC_RESULTS)/6_final.gds
 	@mkdir -p $(PRC_WORK)/checks
 	env TRUNK_ODB=$(PRC_RESULTS)/6_final.odb TRUNK_EDIT=$(PRC_REPO)/tests/cases/clock_trunk_bad/edit.tcl \
 	    $(PRC_TRUNK_RUN) > $(PRC_WORK)/checks/clock_trunk_bad.log 2>&1; \
 	    status=$$?; tail -5 $(PRC_WORK)/checks/clock_trunk_bad.log; \
 	    test $$status -ne 0 || { echo "check-clock-trunk-bad: the check passed a trunk on M3"; exit 1; }
-	grep -q "FAIL: trunk wire off M6/M7: .* on M3" $(PRC_WORK)/checks/clock_trunk_bad.log
+	grep -q "^FAIL: trunk wire off M6/M7: clk: 10.00 um on M3$$" $(PRC_WORK)/checks/clock_trunk_bad.log
 	@echo "check-clock-trunk-bad: the check refused the trunk on M3 as expected"
 
 # ----------------------------------------------------------------------------
