@@ -37,12 +37,13 @@ specification's macro powers.
 | Hold, every corner | no violation | met, worst +2.7 ps at FF | signoff `slack`, R9 |
 | Page cycles, 8 lanes | at most 1,300 | 1,157 (`+test=workload +seed=1`) | bench |
 | Cells | about 50,000 planned | 57,937 synthesized; 75,309 logic cells routed, plus fill and taps | R1, R9 |
+| Utilization | 50% at the outline | 58.1% of the L core after routing (sign-off reads the bounding box: 47.7%) | R9 |
 | Outline | L, notch 40% W x 45% H at the northeast | 172.8 x 172.8 um, notch from (103.68, 95.04), core 23,743 um2, frozen | R4 |
 | SLVT share | at most 35% of cells | 19.4% of 75,309 | `make check-vt-mix`, R9 |
 | Scan | full scan, 16 chains | 11,032 SDFH flops, chains of 689 and 690, restitched in tree order | C4 |
 | Clock slew | 60 ps | 46 ps at SS, 37 ps at FF | `make clock-tree-report`, C4 |
 | Register skew | as small as the tree allows | 38 ps at SS, 23 ps at FF; port registers 23 ps | C4 |
-| Clock trunk on M6/M7 | all trunk wire | 89.0% of 4,467 um; 97 to 99.8% on the nets from the root to the taps | `make clock-trunk-report`, R9 |
+| Clock trunk on M6/M7 | all trunk wire | 89.0% of 4,467 um; 97.2% on the nets from the root to the taps, 81.5% on the branch nets | `make clock-trunk-report`, R9 |
 | Max transition | 90 ps data | 644 pins over at SS, worst 228 ps | signoff `electrical`, R9 |
 | IR drop | 2.5% per rail | 16.4% VDD, 13.3% VSS at 121 mW (macros 102 mW) | signoff `ir`, R9 |
 | Detailed route | no violation | 3 router violations after 5 iterations | R9 |
@@ -57,7 +58,7 @@ Closed: the specification and interface (`doc/`), the design review table
 513d8e8 with its outline, the reference model and the self-checking
 testbench (13 runs, 12 of them in sign-off), mutants and coverage in CI,
 constraints for the `func` and `shift` modes, the floorplan, the designed
-clock tree with its check, detailed routing and GDS from `make`, and a whole
+clock tree (slew and skew) with its check, detailed routing and GDS from `make`, and a whole
 `signoff run` with its record (`runs/signoff.csv`).
 
 Open, as listed in `signoff/pending`: setup at SS, data slew, IR drop, the
