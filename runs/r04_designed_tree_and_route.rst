@@ -3,12 +3,13 @@
 .. ============================================================================
 
 ##################################################
-R7 to R9: Designed clock tree, routing and GDS
+R7 to R11: Designed clock tree, routing and GDS
 ##################################################
 
 These runs take the RTL of commit 513d8e8, frozen since, from the placement of
 R4 to GDS. R7 and R8 keep the stock tree of R5 and were stopped in detailed
-routing. C4 builds the designed tree, and R9 routes it to GDS.
+routing. C4 builds the designed tree, and R9 routes it to GDS. R10 and R11
+try the repairs after the tree stage that R9 lacks.
 
 R7: stock tree, global route of R6
 ==================================
@@ -98,13 +99,45 @@ detailed route did not treat the rest as routed: it assigned tracks to every
 net again and stood at 2.2 million violations after 10 minutes of its first
 iteration, so it was stopped. The stage is now off by default
 (``PRC_ECO_REPAIR``), and R9 went to fill, the final report and GDS without
-it. A copy with every signal wire taken off and the guides kept (R10) is
-routing as this is written.
+it. A copy with every signal wire taken off and the guides kept is R10 below.
 
 The final report first stopped on ODB-1111, because it deletes every routing
 obstruction and those of the polygon die are reserved. ``final_obstructions.tcl``
 now skips them. The GDS was written with the fakeram and fakeregfile cells
 allowed empty.
+
+R10: post-route repair with every wire taken off
+================================================
+
+R10 ran ``route_eco.tcl`` as now committed on R9's routed database, at 6
+threads on a loaded machine, outside ``make`` (``PRC_ECO_REPAIR`` is off, and
+R9 is the design of record). Setup was repaired on the global-route estimate
+with 8 buffers and hold with 418, then all 72,093 signal wires were taken off
+and the design was routed again along the updated guides. The router went
+from 24,999 violations after its first iteration to 2 after its sixth, and
+the whole stage took 110 minutes. The flow's figures on the extracted route,
+both corners loaded in one session::
+
+    ECO start: extracted            ECO end: extracted
+    worst slack max -59.27          worst slack max -20.16
+    worst slack min -10.88          worst slack min -0.13
+    tns max -1677.52                tns max -647.78
+
+Setup repaired on the estimate to zero came out 20 ps short after routing,
+so the repair needs a margin or a second round on extracted parasitics. R10
+was not taken to GDS or judged by sign-off.
+
+R11: repair at global route
+===========================
+
+R11 started global route again from C4 with ORFS's repair at that stage
+switched on (``SKIP_INCREMENTAL_REPAIR = 0``), at 4 threads. On the global-route
+estimate, ``repair_design`` found 89 slew violations and inserted 166 buffers
+in 88 nets in 97 s, and ``repair_timing`` took setup from 146 failing
+endpoints to +0.9 ps with 10 buffers and inserted 427 hold buffers in 310 s.
+The run had not finished global route when this record was written, and
+sign-off found 644 slew violations on R9's extracted route against the 89 of
+this estimate, so the estimate alone will not close slew.
 
 Sign-off of R9
 ==============

@@ -24,11 +24,13 @@ R7    detail rte   513d8e8   n/r        n/r      n/r       0         27k**  n/r 
 R8    global rte   513d8e8   n/r        n/r      n/r       0         n/a    n/r         82,484   r04_designed_tree_and_route
 C4    clock tree   513d8e8   +0.5       0        +0.5      n/a       n/a    n/r         n/r      r04_designed_tree_and_route
 R9    GDS          513d8e8   -59.3      -1,678   +2.7      0         3      n/r         75,309   r04_designed_tree_and_route
+R10   repair       513d8e8   -20.2***   -648     n/r       n/a       2      n/r         n/r      r04_designed_tree_and_route
 ====  ===========  ========  =========  =======  ========  ========  =====  ==========  =======  ====================
 
 Hold is the worst slack at FF in ps. DRC counts the router's violations; two
 asterisks mark a run stopped after the router's first iteration. R9's timing
 is sign-off's on the extracted route, with its flow at commit 219403b, and
-its cells count logic cells without fill and taps. Area at placement counts standard cells and macros. An asterisk marks the
+its cells count logic cells without fill and taps. Three asterisks mark the
+flow's own figure on the extracted route, with both corners in one session. Area at placement counts standard cells and macros. An asterisk marks the
 routing overflow that global placement estimates (share of congested tiles),
 not a global-route result. "n/r" marks a figure that was not kept.

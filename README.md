@@ -70,8 +70,10 @@ clock-tree stage: repair at global route is off, and the post-route repair
 stage (`flow/scripts/route_eco.tcl`, off by default) did not route its
 changes. Its first version took off only the changed nets' wires and the
 router then laid every net again over the old ones. The present version takes
-off every signal wire and routes along the guides; its trial (R10) had not
-finished at this commit. The drop misses because the grid cannot carry the
+off every signal wire and routes along the guides. Its trial (R10) routed
+with 2 markers and brought setup to -20 ps on the flow's extraction, and was
+not taken to GDS; repair at global route (R11) fixed the estimate's slew and
+setup in 7 minutes. The drop misses because the grid cannot carry the
 macros' Liberty clock energy (about 80 mW over 27 clock pins) on top of the
 specification's macro powers from 8 feed points a rail.
 
