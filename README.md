@@ -86,9 +86,10 @@ The test command, which CI runs, is
 It calls `make ci`: `signoff run --only lock,design,bench,mutants,coverage`, synthesis
 through global placement, `signoff run --early` on the placed database, and
 the floorplan and scan check with its failing case. From a fresh clone with
-an empty HOME at 6 threads it took 47 minutes at commit 3e30367, 31 minutes
-at commit 4a1bf79 and 41 minutes at commit 7c15816 (on a loaded machine),
-over the 20 minutes aimed at, mainly in timing-driven global placement.
+an empty HOME it took 47 minutes at commit 3e30367 and 31 minutes at commit
+4a1bf79 (6 threads), 41 minutes at commit 7c15816 (6 threads, on a loaded
+machine) and 32 minutes at commit 85a1f37 (8 threads), over the 20 minutes
+aimed at, mainly in timing-driven global placement.
 Other targets:
 
 | Target | What it does |
