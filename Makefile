@@ -14,6 +14,7 @@ all: final views
 include tb/tb.mk
 include model/murphi/model.mk
 include flow/flow.mk
+include flow/macro_gap.mk
 include scripts/checks.mk
 include scripts/own_checks.mk
 include flow/views.mk
