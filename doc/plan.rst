@@ -500,7 +500,9 @@ ports that differ from their LEF, so the project writes its own models
 (``sim/macros``). A ``fakeregfile_64x64`` read registers ``rdata_out`` at
 ``rclk`` when ``ren_in`` is high and holds it otherwise. A write updates the
 bits whose ``wmask_in`` bit is 1 at ``wclk`` when ``wen_in`` is high. A read and
-a write of one address at one edge return the old data. A ``fakeram7`` macro,
+a write of one address at one edge return the old data. The two clocks of a
+page macro must therefore arrive within 10 ps of each other, the hold
+uncertainty of the constraints, at every corner. A ``fakeram7`` macro,
 at ``clk`` with ``ce_in`` high, writes the whole word when ``we_in`` is high and
 otherwise reads into ``rd_out``, which holds its value at other times. The
 contents start as X in four-state simulation and random in Verilator, and
@@ -578,11 +580,12 @@ Level           Cell                      Count    Drives
 root            ``BUFx24_ASAP7_75t_L``    1        the centre buffer, from the pin
 centre          ``BUFx24_ASAP7_75t_L``    1        2 half buffers
 half            ``BUFx24_ASAP7_75t_L``    2        4 trunk buffers in all
-trunk           ``BUFx24_ASAP7_75t_L``    4        16 tap buffers in all
+trunk           ``BUFx24_ASAP7_75t_L``    4        16 tap and 8 macro tap buffers in all
 tap             ``BUFx24_ASAP7_75t_L``    16       the branch buffers of its region
 branch          ``BUFx16f_ASAP7_75t_L``   129      up to 5 leaf buffers or gates
 leaf            ``BUFx6f_ASAP7_75t_L``    163      up to 20 free registers each
 clock gate      ``ICGx8DC_ASAP7_75t_L``   477      up to 20 gated registers each
+macro tap       ``BUFx24_ASAP7_75t_L``    8        the macro buffers of one tap's region
 macro buffer    ``BUFx24_ASAP7_75t_L``    19       the macro gates of one macro
 macro gate      ``ICGx8DC_ASAP7_75t_L``   27       one macro clock pin each
 ==============  ========================  =======  ================================
@@ -594,12 +597,16 @@ tap's region, so that its net leaves the routing cell of its load. The
 router still makes short jogs below M6 near the pins (7.5). Each of the 27 macro clock pins is driven by its
 own clock gate (6.2), placed beside the pin. The macro gates are hung on the
 register tree after it is built. Each macro gets a buffer beside its gates,
-fed from the tap net above the nearest leaf driver, so that the path from a
-tap (buffer, gate, pin) has the registers' depth (branch, leaf driver,
+fed by a macro tap, a second buffer beside the tap above the nearest leaf
+driver and on the same trunk net. The path from a trunk (macro tap, buffer,
+gate, pin) then has the registers' depth (tap, branch, leaf driver,
 register). Both gates of a page macro share its buffer. Hanging the gates on
-branch nets instead loaded those nets by 11 fF a page macro, and the
-host-write port registers on them became late enough to exhaust the hold
-repair at the ports. Clock slew is at most 60 ps at every pin.
+branch nets loaded those nets by 11 fF a page macro, and the host-write port
+registers on them became late enough to exhaust the hold repair at the
+ports. Hanging the macro buffers on the tap nets themselves (run R15) loaded
+tap 14 with four of them, which gave 80 ps of slew at its branch buffers at
+SS and 62.9 ps at TT at registers below it. Clock slew is at most 60 ps at
+every pin.
 
 Run C5 is the first tree with the macro gates, and C4 the same tree with
 the macro buffers of the frozen RTL. C5's stage did not finish in the flow as
@@ -1466,6 +1473,9 @@ clock tree skew, insertion and slew   clock slew at most 60 ps, at SS and FF,   
                                       each corner in its own session, with the
                                       spread at the port registers, on the
                                       extraction of a routed database
+page macro read and write clocks      ``rclk`` and ``wclk`` of each page macro    ``check-macro-clock-gap``
+                                      within 10 ps of each other at SS and FF,
+                                      late and early, on the extraction
 ====================================  ==========================================  ========================
 
 The four-state and scan shift simulations also run on the final netlist

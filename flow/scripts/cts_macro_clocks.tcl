@@ -147,13 +147,41 @@ puts "Macro clock buffers added: $::prc_macro_buffers"
 # Macro clock gates
 # ----------------------------------------------------------------------------
 
-# The gates of each macro get a macro buffer beside them, fed from the tap
-# net above the nearest leaf driver, so the macro pin sits at the registers'
-# depth (tap, buffer, gate, pin). Hanging the gates on branch nets instead
+# The gates of each macro get a macro buffer beside them, so the macro pin
+# sits at the registers' depth (trunk, macro tap, buffer, gate, pin against
+# trunk, tap, branch, leaf, register). Hanging the gates on branch nets
 # slowed those nets by 11 fF a page macro and made the host-write port
 # registers on them late, which cost thousands of hold buffers at the ports.
+# Hanging the macro buffers on the tap nets (run R15) loaded tap 14 with
+# four of them and their wire: 80 ps of slew at SS at its branch buffers,
+# and 62.9 ps at TT at registers below it. The macro buffers of a tap now
+# hang on a macro tap of their own, a buffer of the tap's cell beside the
+# tap, fed from the trunk net that feeds the tap.
 # Both gates of a page macro share the buffer, since a read and a write of
 # one line at one edge must see the two clocks together.
+set ::prc_macro_taps [dict create]
+proc macro_tap_net {tap_net} {
+    if {[dict exists $::prc_macro_taps [$tap_net getName]]} {
+        return [dict get $::prc_macro_taps [$tap_net getName]]
+    }
+    set block [ord::get_db_block]
+    set tap   [net_driver $tap_net]
+    set trunk_net [[input_iterm $tap] getNet]
+    set index [expr {[dict size $::prc_macro_taps] + 1}]
+    set name  "clkmacro_tap_$index"
+    set inst  [odb::dbInst_create $block [$tap getMaster] $name]
+    set net   [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    lassign [$tap getLocation] x y
+    $inst setLocation [expr {$x + [[$tap getMaster] getWidth]}] $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $trunk_net
+    [$inst findITerm Y] connect $net
+    dict set ::prc_macro_taps [$tap_net getName] $net
+    puts [format "Macro tap %-16s beside %-16s from %s" $name [$tap getName] [$trunk_net getName]]
+    return $net
+}
+
 set macro_gates [dict create]
 foreach entry $::prc_macro_gates {
     lassign $entry gate_name net_name
@@ -185,8 +213,8 @@ dict for {key gates} $macro_gates {
     }
     set branch_net [[input_iterm [net_driver $best]] getNet]
     set tap_net    [[input_iterm [net_driver $branch_net]] getNet]
-    set net [new_clock_buffer $tap_net $point]
+    set net [new_clock_buffer [macro_tap_net $tap_net] $point]
     foreach gate $gates { [$gate findITerm CLK] connect $net }
-    puts [format "Macro clock gates of %-40s %d, buffer from %s" $macro [llength $gates] [$tap_net getName]]
+    puts [format "Macro clock gates of %-40s %d, buffer on the macro tap of %s" $macro [llength $gates] [$tap_net getName]]
 }
-puts "Macro clock buffers in all: $::prc_macro_buffers"
+puts "Macro clock buffers in all: $::prc_macro_buffers, macro taps: [dict size $::prc_macro_taps]"
