@@ -71,6 +71,16 @@ export GLOBAL_ROUTE_ARGS      = -congestion_iterations 10 -congestion_report_ite
 export SKIP_INCREMENTAL_REPAIR = 0
 export PRC_GRT_SETUP_MARGIN    = 15
 
+# ORFS's single repair at global route ends with a legalisation and an
+# incremental route that undo part of it (R15: +15.0 ps after the setup
+# repair, -4.9 ps and 117 slew misses on the estimate after legalisation).
+# Further rounds of the same repairs follow until the estimate shows no miss
+# (grt_repair.tcl). Two rounds: in trials E1 and E2 a third round took the
+# slew misses from 58 to 42 and from 13 to 13, and setup from -4.0 to -33.3
+# ps and from +15.3 to -21.7 ps, as its legalisation moved repaired cells.
+export POST_GLOBAL_ROUTE_TCL   = $(PRC_SCRIPTS)/grt_repair.tcl
+export PRC_GRT_REPAIR_ROUNDS   = 2
+
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
@@ -84,11 +94,17 @@ export DETAILED_ROUTE_END_ITERATION = 10
 # Repair after routing
 # ----------------------------------------------------------------------------
 
-# Setup at SS and hold at FF are repaired (route_eco.tcl) with the hold
-# margin above, and the design is routed again along the updated guides,
-# with more iterations than the first detailed route. The stage is switched
-# by PRC_ECO_REPAIR in flow.mk.
-export PRC_ECO_ROUTE_ITERATIONS = 12
+# The routed database is repaired on the flow's extraction by swaps between
+# the L, R and SL flavours of a cell, which share outline and pin shapes, so
+# that no cell moves and no wire changes (route_vt_eco.tcl): the drivers of
+# pins over the slew or capacitance limit, then the cells of paths under the
+# setup margin, clock buffers and gates left out; hold at FF is read after.
+# On register paths the flow's extraction reads what sign-off reads (R15:
+# -5.97 ps against -6.0 ps, 140 slew misses on both). On port paths the
+# flow's session, with both corners loaded, read hw_be[48] 8.7 ps better
+# than sign-off's session of the slow corner alone (+3.5 ps against -5.2 ps
+# in trial E1), so setup takes a margin of 15 ps here.
+export PRC_ECO_SETUP_MARGIN = 15
 
 # ----------------------------------------------------------------------------
 # Finishing

@@ -71,9 +71,9 @@ PRC_ECO_SETTINGS   = sed '/^\# Finishing$$/,$$d' $(PRC_FLOW_SRC)/backend.mk; ech
 PRC_CTS_IN       = $(PRC_STAMPS)/place.sha $(PRC_REPO)/constraints/prc_func.sdc \
                    $(addprefix $(PRC_FLOW_SRC)/scripts/,cts_tree.tcl cts_gate_clones.tcl cts_detach.tcl \
                      cts_scan_restitch.tcl cts_macro_clocks.tcl cts_repair.tcl)
-PRC_GRT_IN       = $(PRC_STAMPS)/cts.sha $(addprefix $(PRC_FLOW_SRC)/scripts/,grt_layers.tcl layer_rc.tcl)
+PRC_GRT_IN       = $(PRC_STAMPS)/cts.sha $(addprefix $(PRC_FLOW_SRC)/scripts/,grt_layers.tcl layer_rc.tcl grt_repair.tcl)
 PRC_ROUTE_IN     = $(PRC_STAMPS)/grt.sha
-PRC_ECO_IN       = $(PRC_STAMPS)/route.sha $(addprefix $(PRC_FLOW_SRC)/scripts/,route_eco.tcl layer_rc.tcl)
+PRC_ECO_IN       = $(PRC_STAMPS)/route.sha $(PRC_REPO)/constraints/prc_func.sdc $(PRC_FLOW_SRC)/scripts/route_vt_eco.tcl
 PRC_FINAL_IN     = $(PRC_STAMPS)/eco.sha $(PRC_FLOW_SRC)/backend.mk \
                    $(addprefix $(PRC_FLOW_SRC)/scripts/,final_setup.tcl final_layer_rc.tcl final_obstructions.tcl final_figures.tcl)
 
@@ -142,20 +142,22 @@ $(PRC_RESULTS)/5_2_drt.odb: $(PRC_STAMPS)/route.sha $(PRC_RESULTS)/5_1_grt.odb
 	$(PRC_ORFS) do-5_2_route
 	mv $(PRC_RESULTS)/5_2_route.odb $@
 
-# The repair after routing is off. The router re-lays every net over the
-# existing wires when only the repaired nets' wires are taken off: 2.2
-# million violations after 10 minutes in R9's first try, and 2.07 million at
-# 90% of the first iteration with the other nets' guides cleared (run R14).
-# Taking off every wire works (run R10) but is a second route of 110
-# minutes. The routed database therefore goes to fill as it is. ORFS's run
-# target keeps no exit status, so the repair's result is checked instead.
-PRC_ECO_REPAIR ?= 0
+# The repair after routing swaps cell flavours on the routed database and
+# routes nothing (route_vt_eco.tcl). A repair that buffers and resizes needs
+# a second detailed route in this flow: with only the repaired nets' wires
+# taken off, the router re-laid every net (2.07 million violations at 90% of
+# its first iteration, run R14); with every wire off it took 110 minutes
+# (run R10). PRC_ECO_REPAIR=0 passes the routed database on unchanged.
+# ORFS's run target keeps no exit status, so the repair's result is checked
+# instead.
+PRC_ECO_REPAIR ?= 1
 
 $(PRC_RESULTS)/5_route.odb: $(PRC_STAMPS)/eco.sha $(PRC_RESULTS)/5_2_drt.odb
 	rm -f $(PRC_RESULTS)/5_2_route.odb $(PRC_RESULTS)/5_3_fillcell.odb $(PRC_RESULTS)/5_route.*
 ifeq ($(PRC_ECO_REPAIR),1)
-	$(PRC_ORFS) run RUN_SCRIPT=$(PRC_FLOW_SRC)/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_2_eco
-	@test -s $(PRC_RESULTS)/5_2_route.odb || { echo "FAIL: route_eco.tcl wrote no database"; exit 1; }
+	$(PRC_ORFS) run RUN_SCRIPT=$(PRC_FLOW_SRC)/scripts/route_vt_eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	@test -s $(PRC_RESULTS)/5_2_route.odb || { echo "FAIL: route_vt_eco.tcl wrote no database"; exit 1; }
+	@grep '^ECO \(start\|end\|swaps\)' $(PRC_LOGS)/5_2_eco.log
 else
 	cp $(PRC_RESULTS)/5_2_drt.odb $(PRC_RESULTS)/5_2_route.odb
 endif

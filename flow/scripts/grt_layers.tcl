@@ -12,10 +12,15 @@ set_routing_layers -clock M6-M7
 # on every layer it routed, but detailed routing then spent 50 minutes on its
 # first pass and left 27,372 violations, 60% of them on M2 and 26% on M3,
 # while M5 to M7 were at most 22% used. M2 and M3 are therefore reduced more,
-# to push wires up.
+# to push wires up. In trial E1 the band under the notch (x 108 to 168 um,
+# y 84 to 96 um) had M2, M4 and M6 at about 90% of their capacity, and
+# single nets there took global routes three times their bounding box (117
+# um for 35 um), which left 156 slew misses after the repair. M5 to M7, at
+# 5 to 40% elsewhere, give back most of their reduction: 77 misses in trial E2.
 set_global_routing_layer_adjustment M2 0.40
 set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4-M7 0.15
+set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M5-M7 0.05
 
 # Layer RC fitted to the extraction, and the setup margin for the repair
 # after global route

@@ -1,0 +1,268 @@
+# ============================================================================
+# route_vt_eco.tcl              Post-route ECO by threshold-voltage swaps
+# ============================================================================
+
+# The routed database is repaired on its own extraction without moving a
+# cell or a wire. The kit's L, R and SL cells of one function and size have
+# the same outline and the same pin shapes (their LEFs differ only in the
+# implant layers of their obstructions), so a swap between them needs no
+# legalisation and no routing. What this stage cannot reach, a buffer or a
+# larger cell, is left for the repair before routing (grt_repair.tcl).
+#
+# 1  slew and capacitance: the driver of each pin over its limit goes to the
+#    fastest flavour of its size, in rounds, until no swap is left to make;
+# 2  setup at the slow corner: the cells on each path under
+#    PRC_ECO_SETUP_MARGIN go to the fastest flavour, in rounds;
+# 3  hold at the fast corner is read after the swaps; a swap on a path that
+#    then misses hold is undone.
+#
+# Clock buffers and gates keep their flavour. Every change is checked to be
+# a swap within one function and size; any other change stops the stage.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_drt.odb 5_1_grt.sdc
+
+set ::clock_tree_built 1
+source $::env(PRC_SDC_FILE)
+set_propagated_clock [all_clocks]
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+    set_dont_use $::env(DONT_USE_CELLS)
+}
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# ----------------------------------------------------------------------------
+# Parasitics: the flow's extraction, read once for each corner
+# ----------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_2_drt.spef
+write_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+
+proc eco_figures {label} {
+    set figures [list \
+        setup [sta::worst_slack_cmd max] \
+        hold  [sta::worst_slack_cmd min] \
+        setup_endpoints [sta::endpoint_violation_count max] \
+        hold_endpoints  [sta::endpoint_violation_count min] \
+        slew  [sta::max_slew_violation_count] \
+        cap   [sta::max_capacitance_violation_count]]
+    puts [format "ECO %-12s setup %8.2f ps (%d endpoints)  hold %8.2f ps (%d endpoints)  slew misses %d  cap misses %d" \
+        $label [expr {[dict get $figures setup] * 1e12}] [dict get $figures setup_endpoints] \
+        [expr {[dict get $figures hold] * 1e12}] [dict get $figures hold_endpoints] \
+        [dict get $figures slew] [dict get $figures cap]]
+    return $figures
+}
+
+set start [eco_figures "start"]
+
+# ----------------------------------------------------------------------------
+# Flavours
+# ----------------------------------------------------------------------------
+
+# Cell names end in _ASAP7_75t_L, _R or _SL; SL is the fastest.
+proc eco_base {master_name} {
+    if {[regexp {^(.*)_ASAP7_75t_(L|R|SL)$} $master_name -> base flavour]} {
+        return [list $base $flavour]
+    }
+    return {}
+}
+
+proc eco_fastest {inst} {
+    set split [eco_base [[$inst getMaster] getName]]
+    if {$split eq {} || [lindex $split 1] eq "SL"} { return "" }
+    set name "[lindex $split 0]_ASAP7_75t_SL"
+    set master [$::db findMaster $name]
+    if {$master eq "NULL"} { return "" }
+    set lib_cell [lindex [get_lib_cells -quiet */$name] 0]
+    if {$lib_cell eq "" || [get_property $lib_cell dont_use]} { return "" }
+    return $master
+}
+
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+set swapped [dict create]
+
+proc eco_swap {inst master reason} {
+    set name [$inst getName]
+    if {![dict exists $::swapped $name]} {
+        dict set ::swapped $name [list [[$inst getMaster] getName] $reason]
+    }
+    replace_cell [get_cells $name] [lindex [get_lib_cells */[$master getName]] 0]
+}
+
+# Clock buffers and gates are left alone: a faster one moves every register
+# below it, and the tree is the tree stage's.
+set clock_cells [dict create]
+set pending [list [[$block findBTerm clk] getNet]]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[dict exists $clock_cells [$inst getName]]} continue
+        if {![regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} continue
+        dict set clock_cells [$inst getName] 1
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend pending [$output getNet]
+            }
+        }
+    }
+}
+puts "ECO: [dict size $clock_cells] clock buffers and gates left out of the swaps"
+
+# ----------------------------------------------------------------------------
+# 1  Slew and capacitance
+# ----------------------------------------------------------------------------
+
+# Pins over a limit, from report_check_types, whose lines read
+# "pin limit value slack (VIOLATED)".
+proc eco_violators {kind} {
+    set file $::env(REPORTS_DIR)/5_eco_$kind.rpt
+    report_check_types -max_$kind -violators -no_line_splits > $file
+    set handle [open $file]
+    set pins {}
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    close $handle
+    return [lsort -unique $pins]
+}
+
+proc eco_driver {pin_name} {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+        set pin [get_ports -quiet $pin_name]
+        if {$pin eq ""} { return "" }
+    } elseif {[get_property $pin direction] eq "output"} {
+        return [get_cells -of_objects $pin]
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} { return "" }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+        return [get_cells -of_objects $driver]
+    }
+    return ""
+}
+
+for {set round 1} {$round <= 4} {incr round} {
+    set count 0
+    foreach kind {slew capacitance} {
+        foreach pin [eco_violators $kind] {
+            set cell [eco_driver $pin]
+            if {$cell eq ""} continue
+            set inst [$block findInst [get_full_name $cell]]
+            if {$inst eq "NULL" || [dict exists $clock_cells [$inst getName]]} continue
+            set master [eco_fastest $inst]
+            if {$master eq ""} continue
+            eco_swap $inst $master $kind
+            incr count
+        }
+    }
+    puts "ECO slew round $round: $count drivers swapped"
+    if {$count == 0} break
+}
+eco_figures "slew"
+
+# ----------------------------------------------------------------------------
+# 2  Setup
+# ----------------------------------------------------------------------------
+
+# The paths under the margin, worst first: every cell on them that has a
+# faster flavour takes it, and timing is read again. repair_timing with the
+# Vt swap as its only move stopped with a segmentation fault on this
+# database, so the swaps are made here.
+set margin [expr {$::env(PRC_ECO_SETUP_MARGIN) * 1e-12}]
+for {set round 1} {$round <= 10} {incr round} {
+    set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $margin]
+    if {[llength $paths] == 0} break
+    set count 0
+    foreach path $paths {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin is_port]} continue
+            set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+            if {$inst eq "NULL" || [dict exists $clock_cells [$inst getName]]} continue
+            set master [eco_fastest $inst]
+            if {$master eq ""} continue
+            eco_swap $inst $master setup
+            incr count
+        }
+    }
+    puts "ECO setup round $round: [llength $paths] endpoints under the margin, $count cells swapped"
+    if {$count == 0} break
+}
+
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        puts "FAIL: ECO: the setup repair added $name"
+        exit 1
+    }
+    set old [dict get $before $name]
+    set new [[$inst getMaster] getName]
+    if {$old ne $new} {
+        if {[lindex [eco_base $old] 0] ne [lindex [eco_base $new] 0]} {
+            puts "FAIL: ECO: the setup repair changed $name from $old to $new, not a Vt swap"
+            exit 1
+        }
+        if {![dict exists $swapped $name]} {
+            dict set swapped $name [list $old setup]
+        }
+    }
+}
+if {[llength [$block getInsts]] != [dict size $before]} {
+    puts "FAIL: ECO: the setup repair removed cells"
+    exit 1
+}
+eco_figures "setup"
+
+# ----------------------------------------------------------------------------
+# 3  Hold at the fast corner
+# ----------------------------------------------------------------------------
+
+# A swapped cell on a path that misses hold goes back to its old flavour.
+set undone 0
+if {[dict get [eco_figures "hold check"] hold_endpoints] > 0} {
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -slack_max 0] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin is_port]} continue
+            set name [get_full_name [get_cells -of_objects $pin]]
+            if {[dict exists $swapped $name]} {
+                lassign [dict get $swapped $name] old reason
+                replace_cell [get_cells $name] [lindex [get_lib_cells */$old] 0]
+                dict unset swapped $name
+                incr undone
+            }
+        }
+    }
+}
+puts "ECO hold: $undone swaps undone"
+
+# ----------------------------------------------------------------------------
+# Result
+# ----------------------------------------------------------------------------
+
+set changes [dict create setup 0 slew 0 capacitance 0]
+dict for {name entry} $swapped {
+    lassign $entry old reason
+    set new [[[$block findInst $name] getMaster] getName]
+    if {$old eq $new} continue
+    dict incr changes $reason
+    puts "ECO swap $name $old -> $new ($reason)"
+}
+puts "ECO swaps: [dict get $changes setup] for setup, [dict get $changes slew] for slew, [dict get $changes capacitance] for capacitance"
+eco_figures "end"
+
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
