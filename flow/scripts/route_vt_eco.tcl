@@ -182,7 +182,9 @@ eco_figures "slew"
 # faster flavour takes it, and timing is read again. repair_timing with the
 # Vt swap as its only move stopped with a segmentation fault on this
 # database, so the swaps are made here.
-set margin [expr {$::env(PRC_ECO_SETUP_MARGIN) * 1e-12}]
+# find_timing_paths takes its slack in the Liberty's unit (ps); the figures
+# above are in seconds.
+set margin $::env(PRC_ECO_SETUP_MARGIN)
 for {set round 1} {$round <= 10} {incr round} {
     set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $margin]
     if {[llength $paths] == 0} break
