@@ -73,7 +73,8 @@ PRC_CTS_IN       = $(PRC_STAMPS)/place.sha $(PRC_REPO)/constraints/prc_func.sdc 
                      cts_scan_restitch.tcl cts_macro_clocks.tcl cts_repair.tcl)
 PRC_GRT_IN       = $(PRC_STAMPS)/cts.sha $(addprefix $(PRC_FLOW_SRC)/scripts/,grt_layers.tcl layer_rc.tcl grt_repair.tcl)
 PRC_ROUTE_IN     = $(PRC_STAMPS)/grt.sha
-PRC_ECO_IN       = $(PRC_STAMPS)/route.sha $(PRC_REPO)/constraints/prc_func.sdc $(PRC_FLOW_SRC)/scripts/route_vt_eco.tcl
+PRC_ECO_IN       = $(PRC_STAMPS)/route.sha $(PRC_REPO)/constraints/prc_func.sdc \
+                   $(addprefix $(PRC_FLOW_SRC)/scripts/,route_extract.tcl route_vt_eco.tcl)
 PRC_FINAL_IN     = $(PRC_STAMPS)/eco.sha $(PRC_FLOW_SRC)/backend.mk \
                    $(addprefix $(PRC_FLOW_SRC)/scripts/,final_setup.tcl final_layer_rc.tcl final_obstructions.tcl final_figures.tcl)
 
@@ -153,8 +154,10 @@ $(PRC_RESULTS)/5_2_drt.odb: $(PRC_STAMPS)/route.sha $(PRC_RESULTS)/5_1_grt.odb
 PRC_ECO_REPAIR ?= 1
 
 $(PRC_RESULTS)/5_route.odb: $(PRC_STAMPS)/eco.sha $(PRC_RESULTS)/5_2_drt.odb
-	rm -f $(PRC_RESULTS)/5_2_route.odb $(PRC_RESULTS)/5_3_fillcell.odb $(PRC_RESULTS)/5_route.*
+	rm -f $(PRC_RESULTS)/5_2_route.odb $(PRC_RESULTS)/5_3_fillcell.odb $(PRC_RESULTS)/5_route.* $(PRC_RESULTS)/5_2_drt.spef
 ifeq ($(PRC_ECO_REPAIR),1)
+	$(PRC_ORFS) run RUN_SCRIPT=$(PRC_FLOW_SRC)/scripts/route_extract.tcl RUN_LOG_NAME_STEM=5_2_extract
+	@test -s $(PRC_RESULTS)/5_2_drt.spef || { echo "FAIL: route_extract.tcl wrote no extraction"; exit 1; }
 	$(PRC_ORFS) run RUN_SCRIPT=$(PRC_FLOW_SRC)/scripts/route_vt_eco.tcl RUN_LOG_NAME_STEM=5_2_eco
 	@test -s $(PRC_RESULTS)/5_2_route.odb || { echo "FAIL: route_vt_eco.tcl wrote no database"; exit 1; }
 	@grep '^ECO \(start\|end\|swaps\)' $(PRC_LOGS)/5_2_eco.log

@@ -33,13 +33,16 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 
 # ----------------------------------------------------------------------------
-# Parasitics: the flow's extraction, read once for each corner
+# Parasitics
 # ----------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# The flow's extraction, from a session of its own (route_extract.tcl), read
+# once for each corner
 set spef $::env(RESULTS_DIR)/5_2_drt.spef
-write_spef $spef
+if {![file isfile $spef] || [file size $spef] == 0} {
+    puts "FAIL: ECO: no extraction at $spef"
+    exit 1
+}
 read_spef -corner slow $spef
 read_spef -corner fast $spef
 
