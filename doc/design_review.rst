@@ -416,3 +416,78 @@ routed run with the gates.
      - note
      - Kept.
      - ``+test=reset`` and the four-state reset simulation.
+
+==============================
+4. Review of the macro taps
+==============================
+
+The macro taps of 6.1, which take the macro buffers off the tap nets, were
+reviewed against the requirements and the plan alone. The review found the
+depth of the macro clock path equal to the registers' (three cells below the
+trunk net on either side), the read and write clocks of a page macro still on
+one buffer, and the trunk nets' new load the same on all four trunks. Its
+findings are listed below with the answer and the run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Item
+     - Finding
+     - Severity
+     - Answer
+     - Covered by
+   * - DR34
+     - Registers and macros of one region now share their clock path only
+       down to the trunk net, not to the tap's output. The tap and the macro
+       tap are each on one side of a register-to-macro check, so OCV no longer
+       cancels on that stage: about 7 ps of hold at SS at the macro inputs
+       and 4 ps at FF, and the same on the macro stages' setup.
+     - moderate
+     - Section 9.5 states the loss. The hold repair at the tree stage and at
+       global route already works on the propagated tree with OCV, so the
+       loss is repaired where it lands rather than budgeted.
+     - Sign-off's hold on R16: +27.5 ps at SS, +18.1 ps at TT and +9.2 ps
+       at FF.
+   * - DR35
+     - The plan gives no slew for the macro tap nets or for tap 14's branch
+       buffers after the change, while 6.1 still states 60 ps at every pin.
+     - serious
+     - Section 6.1 gives the new tree's slews on the extraction, and the
+       clock slew limit stays open where it is missed.
+     - R16: sign-off's clock slew at TT 33.3 ps at most. The project's
+       report on the extraction reads 67.9 ps at SS at tap 14's branch
+       buffers (80.2 ps in R15), which stays open.
+   * - DR36
+     - A macro tap beside its tap puts two pins of one trunk net in one
+       routing cell, where the router can join them below M6 and the trunk
+       report fails. The placement also breaks the rule that a level stands
+       at the centre of its loads.
+     - moderate
+     - The trunk report lists what is below M6 by net (7.5). A set-back of
+       the macro tap toward its loads, like the branch buffers' 4 um, is the
+       next step and was not run.
+     - ``make clock-trunk-report`` on R16: 95.5% of the runs on M6 and M7
+       (95.6% in R15), 205 um below M6.
+   * - DR37
+     - The C4 and C5 figures in 6.1 and the macro clock lateness of 9.5
+       describe the tree before the change, and no own check reports macro
+       pins against registers.
+     - moderate
+     - Section 6.1 adds R16's tree to the table. The clock-tree report
+       already lists the macro clock pins' arrival beside the registers' at
+       SS and FF.
+     - ``make clock-tree-report`` on R16.
+   * - DR38
+     - The worst drop point of 8.3 is at tap 14's buffer, and an ungated
+       BUFx24 now stands beside it.
+     - note
+     - The drop is measured again on each release run.
+     - Sign-off's drop on R16: 2.42% on VDD at ``clkmacro_tap_7``, beside
+       tap 14, and 2.00% on VSS (8.3).
+   * - DR39
+     - Section 5.2 required the page macro clock gap at every corner, while
+       the check reads SS and FF.
+     - note
+     - Section 5.2 now states SS and FF, between which TT lies.
+     - ``make check-macro-clock-gap``.

@@ -175,17 +175,18 @@ pin as well.
 2.2 Insertion delay
 -------------------
 
-The insertion delay of run R15 was measured by ``make
-clock-tree-report``, one corner in each session, as below. The spread at the
-port registers covers the registers that a port reaches or is reached from.
+The insertion delay of run R16 was measured by ``make
+clock-tree-report`` on the routed database and its extraction, one corner in
+each session, as below. The spread at the port registers covers the
+registers that a port reaches or is reached from.
 
 =================================  ==========================  ==========================
 Figure, ps                         SS, aged                    FF
 =================================  ==========================  ==========================
-shortest insertion delay           288.9   174.1
-longest insertion delay            357.5   228.8
-mean arrival at the registers      308.8         187.5
-spread at the port registers       50.5     40.3
+shortest insertion delay           291.5                       175.2
+longest insertion delay            353.4                       226.8
+mean arrival at the registers      315.8                       193.0
+spread at the port registers       48.9                        39.8
 =================================  ==========================  ==========================
 
 The port budgets of section 4 count from the mean arrival at the registers,
@@ -326,7 +327,7 @@ inverts at each stage, and an inverter that repair put into a scan link
 inverts it once more. The polarity of each chain is therefore given below
 with its length.
 
-Run R15 has 11,031 scan flops, in the chains below.
+Run R16 has 11,031 scan flops, in the chains below, as R15 had.
 Lengths and polarities (true or inverted) were traced on its final netlist by
 ``make scan-shift-final``.
 
@@ -400,20 +401,24 @@ them, so the drop in the chip's grid and bumps above them comes on top.
 6.3 Power and drop
 ------------------
 
-Sign-off's ``power`` and ``ir`` checks of run R15 give the
+Sign-off's ``power`` and ``ir`` checks of run R16 give the
 figures below, with the workload ``test=workload``, seed 1 (8 pages at full
-rate). Run R9 is shown for comparison.
+rate). Runs R9 and R15 are shown for comparison.
 
-=======================================  ======  ============================
-Figure                                   Run R9  Run R15
-=======================================  ======  ============================
-power at the workload, mW                121     62.8
-of which in the macros, mW               102     43.1
-static drop on ``VDD``, % of the rail    16.4    2.03
-static drop on ``VSS``, % of the rail    13.3    2.08
-share of the 2.5% limit, ``VDD``, %      656     81
-share of the 2.5% limit, ``VSS``, %      532     83
-=======================================  ======  ============================
+=======================================  ======  =======  =======
+Figure                                   Run R9  Run R15  Run R16
+=======================================  ======  =======  =======
+power at the workload, mW                121     62.8     62.9
+of which in the macros, mW               102     43.1     43.1
+static drop on ``VDD``, % of the rail    16.4    2.03     2.42
+static drop on ``VSS``, % of the rail    13.3    2.08     2.00
+share of the 2.5% limit, ``VDD``, %      656     81       97
+share of the 2.5% limit, ``VSS``, %      532     83       80
+=======================================  ======  =======  =======
+
+The VDD peak of R16 is at the macro tap beside tap 14's buffer
+(``clkmacro_tap_7``), an ungated BUFx24, so the block's own drop leaves
+little room there for the drop in the chip's grid and bumps above it.
 
 The macro power is the specification's macro power (19.8 mW in all) added to
 the power of the macros' Liberty, whose clock energy of 1.345 pJ an edge comes
@@ -466,21 +471,20 @@ results::
 =============
 
 The design is not signed off. The rows below stand open in
-``signoff/pending`` after run R15.
+``signoff/pending`` after run R16.
 
 ===============================  ===============================  ==========================================
-Row                              Subject                          Run R15
+Row                              Subject                          Run R16
 ===============================  ===============================  ==========================================
-``prc:slack:setup/func/SS``      setup at SS, aged                -6.0 ps on 1 endpoint, in the encoder
-``prc:electrical:slew/*``        data transition over 90 ps       140 pins at SS, 24 at TT, 5 at FF, worst
-                                                                  168 ps
-``prc:clocks:slew/*``            clock transition over 60 ps      6 register clock pins at TT, 62.9 ps
+``prc:electrical:slew/*``        data transition over 90 ps       3 pins at SS, 1 at TT, none at FF, worst
+                                                                  103.9 ps
+``prc:drc:rule/V1.S.2``          V1 corner-to-corner spacing      1 marker at (46.76, 54.71) um
 ===============================  ===============================  ==========================================
 
-Since run R9 the static drop (16.4% then), the router's markers (3) and the
-register pairing of the RTL check have been closed. The project's
-clock-trunk report is also open outside sign-off, with 95.6% of the trunk
-runs on M6 and M7 where all of them should be, and 190 um of runs below M6
-(run R15). The worst data slews and the open clock slews lie inside the
-block, but the input and output transitions at the ports meet the 90 ps
-limit.
+Since run R15 setup at SS (now +5.8 ps) and clock slew at TT (now 33.3 ps at
+most) have been closed. The project's clock-trunk report is also open
+outside sign-off, with 95.5% of the trunk runs on M6 and M7 where all of
+them should be, and 205 um of runs below M6, and so is its clock-tree
+report, which reads 67.9 ps at SS at tap 14's branch buffers against 60 ps
+at every tree pin. The worst data slews lie inside the block, and the input
+and output transitions at the ports meet the 90 ps limit.

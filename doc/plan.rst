@@ -502,7 +502,7 @@ ports that differ from their LEF, so the project writes its own models
 bits whose ``wmask_in`` bit is 1 at ``wclk`` when ``wen_in`` is high. A read and
 a write of one address at one edge return the old data. The two clocks of a
 page macro must therefore arrive within 10 ps of each other, the hold
-uncertainty of the constraints, at every corner. A ``fakeram7`` macro,
+uncertainty of the constraints, at SS and at FF, between which TT lies. A ``fakeram7`` macro,
 at ``clk`` with ``ce_in`` high, writes the whole word when ``we_in`` is high and
 otherwise reads into ``rd_out``, which holds its value at other times. The
 contents start as X in four-state simulation and random in Verilator, and
@@ -606,27 +606,31 @@ registers on them became late enough to exhaust the hold repair at the
 ports. Hanging the macro buffers on the tap nets themselves (run R15) loaded
 tap 14 with four of them, which gave 80 ps of slew at its branch buffers at
 SS and 62.9 ps at TT at registers below it. Clock slew is at most 60 ps at
-every pin.
+every pin. On run R16 sign-off reads 33.3 ps at most at TT, and the
+project's clock-tree report on the extraction reads 67.9 ps at SS and
+65.1 ps at FF at tap 14's branch buffers, which is open.
 
 Run C5 is the first tree with the macro gates, and C4 the same tree with
 the macro buffers of the frozen RTL. C5's stage did not finish in the flow as
 committed, because the detailed placement after the hold repair left one
 buffer unplaced. Its figures below come from the same stage with that step
-made non-fatal, on the stage's database.
+made non-fatal, on the stage's database. R16 is the tree with the macro
+taps, on R15's placement. All figures are the clock-tree report's on the
+tree stage's placement estimate.
 
-==================================  ===============  ===============
-Figure                              C4               C5
-==================================  ===============  ===============
-register skew at SS                 38 ps            43 ps
-register insertion at SS            279 to 317 ps    281 to 324 ps
-register skew at FF                 23 ps            29 ps
-registers at the ports, SS          23 ps            30 ps
-macro pins after registers, SS      about 23 ps      9 ps (mean)
-macro pins after registers, FF      n/r              6 ps (mean)
-``rclk`` to ``wclk`` of a macro     0 ps             0.1 ps at most
-worst clock slew at SS              46 ps            57 ps
-hold buffers at the tree stage      3,949            6,906
-==================================  ===============  ===============
+==================================  ===============  ===============  ===============
+Figure                              C4               C5               R16
+==================================  ===============  ===============  ===============
+register skew at SS                 38 ps            43 ps            34.8 ps
+register insertion at SS            279 to 317 ps    281 to 324 ps    284 to 319 ps
+register skew at FF                 23 ps            29 ps            21.0 ps
+registers at the ports, SS          23 ps            30 ps            28.7 ps
+macro pins after registers, SS      about 23 ps      9 ps (mean)      -2.0 ps (mean)
+macro pins after registers, FF      n/r              6 ps (mean)      -0.7 ps (mean)
+``rclk`` to ``wclk`` of a macro     0 ps             0.1 ps at most   1.0 ps (routed)
+worst clock slew at SS              46 ps            57 ps            49.0 ps
+hold buffers at the tree stage      3,949            6,906            3,371
+==================================  ===============  ===============  ===============
 
 Before the repair, fewer macro inputs need hold buffers in C5 than in C4 (829
 against 1,037 within the 10 ps margin at FF). The extra buffers were spent
@@ -987,9 +991,12 @@ least one point.
 
 Sign-off measured the grid of design C on the routed design of run R15, with
 the macro clock gates of 6.2, at 62.8 mW on the workload run, of which
-43.1 mW is in the macros. The drop is 2.03% on VDD and 2.08% on VSS, both
+43.1 mW is in the macros. The drop was 2.03% on VDD and 2.08% on VSS, both
 at the tap buffer of clock region 14, beside the page macros of the east
-leg. The estimates that chose the grid follow.
+leg. On run R16, with the macro taps of 6.1, it is 2.42% on VDD at the macro
+tap beside that buffer (``clkmacro_tap_7``) and 2.00% on VSS at the tap
+buffer, at 62.9 mW, which leaves 0.08 points of the 2.5% limit on VDD. The
+estimates that chose the grid follow.
 
 The drop was estimated with OpenROAD's static analysis (``analyze_power_grid``)
 on the placed database of a rebuild of run R9, with each candidate grid built
@@ -1202,8 +1209,12 @@ has 50 ps of hold in the Liberty, which the macros' check derate scales to
 57.8 ps at FF and TT (1.155) and 62.4 ps at SS (1.247). With the 10 ps hold
 uncertainty every path into a macro must take about 68 ps at FF and TT and
 72 ps at SS, plus the macro clock's lateness against the registers, which is
-5.5 to 9 ps on average behind the macro clock gates (6.1). Most of them need
-hold buffers. The size estimate carried 2,000, and the routed design of run
+5.5 to 9 ps on average behind the macro clock gates on the tree of C5 (6.1).
+With the macro taps, a register and a macro of one region share their clock
+path only down to the trunk net, so OCV on the tap and the macro tap adds
+about 7 ps at SS and 4 ps at FF to that requirement. The hold repair of the
+tree stage and of global route works on the propagated tree with OCV and
+repairs it where it lands. Most of the inputs need hold buffers. The size estimate carried 2,000, and the routed design of run
 R15 holds 23,961 repair buffers in all (slew, setup and hold). Its worst
 hold at a page-macro input is +1.4 ps at FF on the flow's extraction, and
 sign-off's worst hold at FF is +7.4 ps, on a scan path.

@@ -30,13 +30,20 @@ R13   GDS          513d8e8   -11.5***   -145     +1.0***   0         0      n/r 
 R14   repair       513d8e8   n/a        n/a      n/a       n/a       2M**   n/r         n/r      r05_closure
 C5    clock tree   b9e4689   +2.8       0        +7.6      n/a       n/a    n/r         n/r      r05_closure
 R15   GDS          b9e4689   -6.0       -6       +7.4      0         0      n/r         78,046   r05_closure
+E1    GDS          b9e4689   -5.2       -5       +7.4      0         0      n/r         n/r      r06_closure
+E2    GDS          b9e4689   +3.5       0        +7.9      0         0      n/r         n/r      r06_closure
+R16   GDS          b9e4689   +5.8       0        +9.2      0         0      n/r         78,144   r06_closure
 ====  ===========  ========  =========  =======  ========  ========  =====  ==========  =======  ====================
 
 Hold is the worst slack at FF in ps. DRC counts the router's violations; two
 asterisks mark a run stopped after the router's first iteration. R9's timing
 is sign-off's on the extracted route, with its flow at commit 219403b, and
 its cells count logic cells without fill and taps. R15's figures are
-sign-off's, with its flow at commit 32e3cc0 and RTL last changed at b9e4689. Three asterisks mark the
+sign-off's, with its flow at commit 32e3cc0 and RTL last changed at b9e4689.
+E1 and E2 are trials from R15's placement, with sign-off's timing after the
+post-route ECO on copies of their routed databases. R16's figures are
+sign-off's, with its flow at commits f64766c (to routing) and 35385b1 (ECO
+and finishing). Three asterisks mark the
 flow's own figure on the extracted route, with both corners in one session. Area at placement counts standard cells and macros. An asterisk marks the
 routing overflow that global placement estimates (share of congested tiles),
 not a global-route result. "n/r" marks a figure that was not kept.
