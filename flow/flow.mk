@@ -188,6 +188,23 @@ check-eco-markers-bad:
 	! grep -q '^read_db' $(PRC_WORK)/checks/eco_markers_bad.log
 	@echo "check-eco-markers-bad: the ECO refused the metal rule as expected"
 
+# The ECO stages' other stops (a cell moved, added or removed; a clock net
+# to route again; a net left unrouted; a router marker or no router report;
+# a swap that is not a flavour of the same cell) are procedures of
+# eco_common.tcl. The failing cases feed each of them a bad copy of the
+# ECO's output, in memory, and each must refuse it and pass the database as
+# written.
+check-eco-stops-bad:
+	@mkdir -p $(PRC_WORK)/checks
+	@test -s $(PRC_RESULTS)/5_2_route.odb || { echo "FAIL: check-eco-stops-bad: no $(PRC_RESULTS)/5_2_route.odb; run make final first"; exit 1; }
+	-$(PRC_ORFS) run RUN_SCRIPT=$(PRC_FLOW_SRC)/scripts/eco_stops_bad.tcl RUN_LOG_NAME_STEM=5_2_eco_stops_bad \
+	    > $(PRC_WORK)/checks/eco_stops_bad.log 2>&1
+	@grep '^eco-stops\|^FAIL' $(PRC_WORK)/checks/eco_stops_bad.log || true
+	! grep -q '^FAIL' $(PRC_WORK)/checks/eco_stops_bad.log
+	grep -q '^eco-stops: every stop refused its bad input and passed the database as written$$' \
+	    $(PRC_WORK)/checks/eco_stops_bad.log
+	@echo "check-eco-stops-bad: every stop of the ECO stages refused its bad input"
+
 # Stubs of the fakeram and fakeregfile macros are empty, so the GDS merge
 # allows them (GDS_ALLOW_EMPTY in config.mk).
 $(PRC_RESULTS)/6_final.gds: $(PRC_STAMPS)/final.sha $(PRC_RESULTS)/5_route.odb
@@ -195,7 +212,7 @@ $(PRC_RESULTS)/6_final.gds: $(PRC_STAMPS)/final.sha $(PRC_RESULTS)/5_route.odb
 	$(PRC_ORFS) do-finish
 	$(PRC_ORFS) do-gds
 
-.PHONY: synth floorplan place cts grt route final check-eco-markers-bad
+.PHONY: synth floorplan place cts grt route final check-eco-markers-bad check-eco-stops-bad
 synth: $(PRC_RESULTS)/1_synth.odb
 floorplan: $(PRC_RESULTS)/2_floorplan.odb
 place: $(PRC_RESULTS)/3_place.odb

@@ -83,3 +83,106 @@ proc eco_driver {pin_name} {
     }
     return ""
 }
+
+# ----------------------------------------------------------------------------
+# Stops of the ECO stages
+# ----------------------------------------------------------------------------
+
+# Each returns an empty message when its stop does not apply, so that
+# check-eco-stops-bad can feed it a bad database or report.
+
+# Cell names are BASE_ASAP7_75t_FLAVOUR
+proc eco_base {master_name} {
+    if {[regexp {^(.*)_ASAP7_75t_(L|R|SL)$} $master_name -> base flavour]} {
+        return [list $base $flavour]
+    }
+    return {}
+}
+
+# Against the masters taken before the flavour swaps (name -> master name):
+# no cell added or removed, and every changed cell a flavour of its old one.
+# Returns {message changed}, changed being the cells whose flavour changed.
+proc eco_swap_check {before} {
+    set changed {}
+    set seen 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]} { return [list "added $name" {}] }
+        incr seen
+        set old [dict get $before $name]
+        set new [[$inst getMaster] getName]
+        if {$old ne $new} {
+            if {[lindex [eco_base $old] 0] ne [lindex [eco_base $new] 0] || [eco_base $old] eq {}} {
+                return [list "changed $name from $old to $new, not a Vt swap" {}]
+            }
+            lappend changed $name
+        }
+    }
+    if {$seen != [dict size $before]} {
+        return [list "removed [expr {[dict size $before] - $seen}] cells" {}]
+    }
+    return [list "" $changed]
+}
+
+# Instance locations and masters, taken before any change
+proc eco_locations {} {
+    set locations [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set locations [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    }
+    return $locations
+}
+
+# Cells added, removed, or moved without leave, against eco_locations.
+# Returns {message moved}, moved being the cells with leave that moved.
+proc eco_placement_check {locations allowed} {
+    set moved [dict create]
+    set seen 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $locations $name]} {
+            return [list "cell $name was added" {}]
+        }
+        incr seen
+        if {[lindex [dict get $locations $name] 0] ne [$inst getLocation]} {
+            if {![dict exists $allowed $name]} {
+                return [list "cell $name moved but was neither resized nor shifted" {}]
+            }
+            dict set moved $name 1
+        }
+    }
+    if {$seen != [dict size $locations]} {
+        return [list "[expr {[dict size $locations] - $seen}] cells were removed" {}]
+    }
+    return [list "" $moved]
+}
+
+# A clock net may be routed again only where a shifted cell is on it
+proc eco_reroute_check {reroute marker_nets} {
+    dict for {name net} $reroute {
+        if {[$net getSigType] eq "CLOCK" && ![dict exists $marker_nets $name]} {
+            return "clock net $name would be routed again"
+        }
+    }
+    return ""
+}
+
+proc eco_routed_check {} {
+    if {![design_is_routed]} { return "nets left unrouted" }
+    return ""
+}
+
+# Markers in the detailed router's report, which the router writes empty
+# when it ends clean. A missing report stops the stage like a marker.
+proc eco_router_check {report} {
+    if {![file isfile $report]} { return "no router report at $report" }
+    set count 0
+    set handle [open $report]
+    while {[gets $handle line] >= 0} {
+        if {[string match "violation type:*" $line]} { incr count }
+    }
+    close $handle
+    puts "ECO router markers: $count"
+    if {$count > 0} { return "the router left $count markers ($report)" }
+    return ""
+}

@@ -21,8 +21,9 @@
 #
 # Clock buffers and gates are not resized, and a clock net is routed again
 # only where a shifted cell is on it. The stage fails if a cell other
-# than a resized one moves, if a net is left unrouted, or if the router
-# leaves a marker.
+# than a resized or shifted one moves, if a net is left unrouted, or if the
+# router leaves a marker (eco_common.tcl; check-eco-stops-bad feeds each of
+# these stops a bad input).
 
 # The marker list is read first, so that a line that does not parse stops
 # the stage before anything is loaded (check-eco-markers-bad).
@@ -78,10 +79,7 @@ set start [eco_figures "net start"]
 set clock_cells [eco_clock_cells]
 puts "ECO: [dict size $clock_cells] clock buffers and gates left out"
 
-set locations [dict create]
-foreach inst [$block getInsts] {
-    dict set locations [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
+set locations [eco_locations]
 
 # Global route in incremental mode follows every change from here on
 global_route -start_incremental
@@ -371,20 +369,11 @@ dict for {name placement} $status {
 }
 check_placement -verbose
 
-set moved [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $locations $name]} {
-        puts "FAIL: ECO: cell $name was added"
-        exit 1
-    }
-    if {[lindex [dict get $locations $name] 0] ne [$inst getLocation]} {
-        if {![dict exists $resized $name] && ![dict exists $shifted $name]} {
-            puts "FAIL: ECO: cell $name moved but was not resized"
-            exit 1
-        }
-        dict set moved $name 1
-    }
+set allowed [dict merge $resized $shifted]
+lassign [eco_placement_check $locations $allowed] message moved
+if {$message ne ""} {
+    puts "FAIL: ECO: $message"
+    exit 1
 }
 puts "ECO: [dict size $moved] resized cells moved in legalisation"
 
@@ -401,11 +390,12 @@ dict for {name entry} $resized {
     }
 }
 # A clock net is routed again only where a shifted cell is on it
+set message [eco_reroute_check $reroute $marker_nets]
+if {$message ne ""} {
+    puts "FAIL: ECO: $message"
+    exit 1
+}
 dict for {name net} $reroute {
-    if {[$net getSigType] eq "CLOCK" && ![dict exists $marker_nets $name]} {
-        puts "FAIL: ECO: clock net $name would be routed again"
-        exit 1
-    }
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     puts "ECO reroute $name"
@@ -426,22 +416,11 @@ set drc_report $::env(REPORTS_DIR)/5_eco_drc.rpt
 file delete -force $drc_report
 log_cmd detailed_route -output_drc $drc_report -verbose 1 {*}$arguments
 
-if {![design_is_routed]} {
-    puts "FAIL: ECO: nets left unrouted"
-    exit 1
-}
-set router_markers 0
-if {[file isfile $drc_report]} {
-    set handle [open $drc_report]
-    while {[gets $handle line] >= 0} {
-        if {[string match "violation type:*" $line]} { incr router_markers }
+foreach message [list [eco_routed_check] [eco_router_check $drc_report]] {
+    if {$message ne ""} {
+        puts "FAIL: ECO: $message"
+        exit 1
     }
-    close $handle
-}
-puts "ECO router markers: $router_markers"
-if {$router_markers > 0} {
-    puts "FAIL: ECO: the router left $router_markers markers ($drc_report)"
-    exit 1
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
 

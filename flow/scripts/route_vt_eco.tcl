@@ -56,13 +56,6 @@ set start [eco_figures "start"]
 # ----------------------------------------------------------------------------
 
 # Cell names end in _ASAP7_75t_L, _R or _SL; SL is the fastest.
-proc eco_base {master_name} {
-    if {[regexp {^(.*)_ASAP7_75t_(L|R|SL)$} $master_name -> base flavour]} {
-        return [list $base $flavour]
-    }
-    return {}
-}
-
 proc eco_fastest {inst} {
     set split [eco_base [[$inst getMaster] getName]]
     if {$split eq {} || [lindex $split 1] eq "SL"} { return "" }
@@ -149,27 +142,15 @@ for {set round 1} {$round <= 10} {incr round} {
     if {$count == 0} break
 }
 
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]} {
-        puts "FAIL: ECO: the setup repair added $name"
-        exit 1
-    }
-    set old [dict get $before $name]
-    set new [[$inst getMaster] getName]
-    if {$old ne $new} {
-        if {[lindex [eco_base $old] 0] ne [lindex [eco_base $new] 0]} {
-            puts "FAIL: ECO: the setup repair changed $name from $old to $new, not a Vt swap"
-            exit 1
-        }
-        if {![dict exists $swapped $name]} {
-            dict set swapped $name [list $old setup]
-        }
-    }
-}
-if {[llength [$block getInsts]] != [dict size $before]} {
-    puts "FAIL: ECO: the setup repair removed cells"
+lassign [eco_swap_check $before] message changed
+if {$message ne ""} {
+    puts "FAIL: ECO: the setup repair $message"
     exit 1
+}
+foreach name $changed {
+    if {![dict exists $swapped $name]} {
+        dict set swapped $name [list [dict get $before $name] setup]
+    }
 }
 eco_figures "setup"
 

@@ -96,9 +96,9 @@ one pin. The macro gate check runs in `make -f tb/tb.mk bench` only, since
 sign-off's bench builds the package and the bench without the bound checks.
 The ECO's marker list is written by hand from a sign-off run's DRC markers,
 and sign-off's deck reads 65 of 324 windows, so markers elsewhere in the
-layout would not be seen. The own check of the ECO's refusals covers the
-marker list only; its other stops (a moved cell, an unrouted net, a router
-marker) have not been seen to fire.
+layout would not be seen. The ECO's stops are seen to refuse bad inputs
+made in memory from R17's ECO output (`make check-eco-stops-bad`), not in a
+run of the stage itself.
 
 ## Building and testing
 
@@ -142,8 +142,12 @@ under the router's via at each sign-off cut marker listed in
 incremental global and detailed route (`flow/scripts/route_net_eco.tcl`);
 the second swaps cells between their L, R and SL flavours, which moves no
 cell and no wire (`flow/scripts/route_vt_eco.tcl`). `PRC_ECO_REPAIR=0` skips
-both, and `make check-eco-markers-bad` shows the marker list refused on a
-rule that the stage does not repair.
+both. `make check-eco-markers-bad` shows the marker list refused on a
+rule that the stage does not repair, and `make check-eco-stops-bad` feeds
+the stages' other stops (a cell moved, added or removed, a clock net to
+route again, a net left unrouted, a router marker or no router report, a
+swap that is not a flavour) bad copies of the ECO's output database in
+memory, each of which must be refused.
 
 Required tools: the `signoff` command (the project's sign-off; only its
 SIGNOFF PASS signs the design off), OpenROAD-flow-scripts with the ASAP7
