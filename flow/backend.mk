@@ -103,6 +103,12 @@ export DETAILED_ROUTE_END_ITERATION = 10
 # give. The margin covers a new route of the net that differs from the old.
 export PRC_ECO_SLEW_MARGIN = 20
 
+# A moved cell can take the access point of a neighbour's pin whose net was
+# not touched (DRT-1231 in trial E7, at a scan input beside a resized
+# driver). The net ECO then takes that net's wire off too and routes again,
+# at most this many times.
+export PRC_ECO_ACCESS_RETRIES = 5
+
 # The routed database is repaired on the flow's extraction by swaps between
 # the L, R and SL flavours of a cell, which share outline and pin shapes, so
 # that no cell moves and no wire changes (route_vt_eco.tcl): the drivers of

@@ -153,7 +153,9 @@ $(PRC_RESULTS)/5_2_drt.odb: $(PRC_STAMPS)/route.sha $(PRC_RESULTS)/5_1_grt.odb
 # place; route_vt_eco.tcl then swaps cell flavours, which moves no cell and
 # no wire. PRC_ECO_REPAIR=0 passes the routed database on unchanged.
 # ORFS's run target keeps no exit status, so each stage's result is checked
-# instead.
+# instead. A net ECO that stops at a pin without access point lists that
+# pin's net in 5_2_net_access.txt and is run again, which takes the listed
+# nets' wires off too.
 PRC_ECO_REPAIR ?= 1
 
 $(PRC_RESULTS)/5_route.odb: $(PRC_STAMPS)/eco.sha $(PRC_RESULTS)/5_2_drt.odb
@@ -162,9 +164,16 @@ $(PRC_RESULTS)/5_route.odb: $(PRC_STAMPS)/eco.sha $(PRC_RESULTS)/5_2_drt.odb
 ifeq ($(PRC_ECO_REPAIR),1)
 	$(PRC_ORFS) run RUN_SCRIPT=$(PRC_FLOW_SRC)/scripts/route_extract.tcl RUN_LOG_NAME_STEM=5_2_extract PRC_EXTRACT_STEM=5_2_drt
 	@test -s $(PRC_RESULTS)/5_2_drt.spef || { echo "FAIL: route_extract.tcl wrote no extraction of 5_2_drt.odb"; exit 1; }
-	$(PRC_ORFS) run RUN_SCRIPT=$(PRC_FLOW_SRC)/scripts/route_net_eco.tcl RUN_LOG_NAME_STEM=5_2_net_eco \
-	    PRC_ECO_MARKERS=$(PRC_FLOW_SRC)/eco_markers.txt
+	rm -f $(PRC_RESULTS)/5_2_net_access.txt
+	for attempt in 1 2 3 4 5 6 7 8 9 10; do \
+	    $(PRC_ORFS) run RUN_SCRIPT=$(PRC_FLOW_SRC)/scripts/route_net_eco.tcl RUN_LOG_NAME_STEM=5_2_net_eco \
+	        PRC_ECO_MARKERS=$(PRC_FLOW_SRC)/eco_markers.txt PRC_ECO_ACCESS_NETS=$(PRC_RESULTS)/5_2_net_access.txt; \
+	    test -s $(PRC_RESULTS)/5_2_net.odb && break; \
+	    grep -q '^ECO access retry' $(PRC_LOGS)/5_2_net_eco.log || break; \
+	    cp $(PRC_LOGS)/5_2_net_eco.log $(PRC_LOGS)/5_2_net_eco_attempt$$attempt.log; \
+	done
 	@test -s $(PRC_RESULTS)/5_2_net.odb || { echo "FAIL: route_net_eco.tcl wrote no database"; exit 1; }
+	@cat $(PRC_RESULTS)/5_2_net_access.txt 2>/dev/null | sed 's/^/ECO access net /' || true
 	@grep '^ECO \(net start\|resize\|marker\|router markers\|reroute\)\|^ECO:' $(PRC_LOGS)/5_2_net_eco.log
 	$(PRC_ORFS) run RUN_SCRIPT=$(PRC_FLOW_SRC)/scripts/route_extract.tcl RUN_LOG_NAME_STEM=5_2_net_extract PRC_EXTRACT_STEM=5_2_net
 	@test -s $(PRC_RESULTS)/5_2_net.spef || { echo "FAIL: route_extract.tcl wrote no extraction of 5_2_net.odb"; exit 1; }

@@ -186,3 +186,29 @@ proc eco_router_check {report} {
     if {$count > 0} { return "the router left $count markers ($report)" }
     return ""
 }
+
+# Pin named by the detailed router's stop for a pin without access point
+# (DRT-1231) in its log, or empty
+proc eco_access_pin {router_log} {
+    if {[regexp {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $router_log -> pin_name]} {
+        return $pin_name
+    }
+    return ""
+}
+
+# Nets listed one a line for a new route after a DRT-1231 stop. Returns
+# {message nets}, the message naming a listed net that is not in the block.
+proc eco_access_nets {file} {
+    set nets [dict create]
+    if {![file isfile $file]} { return [list "" $nets] }
+    set handle [open $file]
+    set names [split [string trim [read $handle]] "\n"]
+    close $handle
+    foreach name $names {
+        if {$name eq ""} continue
+        set net [[ord::get_db_block] findNet $name]
+        if {$net eq "NULL"} { return [list "net $name of $file not found" {}] }
+        dict set nets $name $net
+    }
+    return [list "" $nets]
+}

@@ -7,7 +7,9 @@
 # as it is, and must refuse it once it is made bad: a cell moved by a site,
 # a cell added, a cell removed, a clock net among the nets to route again,
 # a net's wire taken off, a router report with a marker, no router report,
-# and a cell changed to another function. Nothing is written back.
+# a router stop that is not at a pin without access point, an unknown net
+# listed for a new route, and a cell changed to another function. Nothing
+# is written back.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_route.sdc
 
@@ -86,6 +88,31 @@ close $handle
 expect "router report, empty" [eco_router_check $clean] ""
 expect "router report with a marker" [eco_router_check $marked] "the router left 1 markers*"
 expect "no router report" [eco_router_check [file join $work missing.rpt]] "no router report at*"
+
+# Router stops at a pin without access point, and the nets listed for a
+# new route
+set stop "\[ERROR DRT-1231\] Pin u_encoder/data\\\[199\\\]\$_DFF_P_/SI does not have access point"
+if {[eco_access_pin "   Completing 30% with 60 violations.\n$stop\n"] ne {u_encoder/data\[199\]$_DFF_P_/SI}} {
+    puts "FAIL: eco-stops: router stop at a pin: pin not read from '$stop'"
+    incr misses
+} else {
+    puts "eco-stops: router stop at a pin: pin read as expected"
+}
+expect "router stopped otherwise" [eco_access_pin "\[ERROR DRT-0305\] Net x of type CLOCK has no guides"] ""
+set listed [file join $work access.txt]
+set handle [open $listed w]
+puts $handle [$net getName]
+close $handle
+lassign [eco_access_nets $listed] message nets
+expect "access nets, listed" $message ""
+if {[dict keys $nets] ne [list [$net getName]]} {
+    puts "FAIL: eco-stops: access nets, listed: read '[dict keys $nets]'"
+    incr misses
+}
+set handle [open $listed a]
+puts $handle "eco_stops_no_such_net"
+close $handle
+expect "access nets, one unknown" [lindex [eco_access_nets $listed] 0] "net eco_stops_no_such_net of * not found"
 
 # Routing: the database as written, then one net's wire taken off
 expect "routing, unchanged" [eco_routed_check] ""

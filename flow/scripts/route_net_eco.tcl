@@ -382,6 +382,14 @@ puts "ECO: [dict size $moved] resized cells moved in legalisation"
 # ----------------------------------------------------------------------------
 
 set reroute $marker_nets
+
+# Nets whose pins lost their access point in an earlier attempt
+lassign [eco_access_nets $::env(PRC_ECO_ACCESS_NETS)] message access_nets
+if {$message ne ""} {
+    puts "FAIL: ECO: $message"
+    exit 1
+}
+set reroute [dict merge $reroute $access_nets]
 dict for {name entry} $resized {
     if {[eco_same_footprint {*}$entry] && ![dict exists $moved $name]} continue
     foreach iterm [[$block findInst $name] getITerms] {
@@ -413,8 +421,41 @@ append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 set drc_report $::env(REPORTS_DIR)/5_eco_drc.rpt
+
+# A pin of a net that was not touched can lose its access point beside a
+# moved cell, and the router then stops (DRT-1231). A second detailed_route
+# in the same session rerouted most of the block, so that net is listed in
+# PRC_ECO_ACCESS_NETS instead, and the stage is run again in a new session
+# with its wire taken off too (flow.mk), at most PRC_ECO_ACCESS_RETRIES
+# times.
 file delete -force $drc_report
-log_cmd detailed_route -output_drc $drc_report -verbose 1 {*}$arguments
+utl::teeStringBegin
+set failed [catch {log_cmd detailed_route -output_drc $drc_report -verbose 1 {*}$arguments} error]
+set router_log [utl::teeStringEnd]
+if {$failed} {
+    set pin_name [eco_access_pin $router_log]
+    if {$pin_name eq ""} {
+        puts "FAIL: ECO: the detailed router stopped: $error"
+        exit 1
+    }
+    if {[dict size $access_nets] >= $::env(PRC_ECO_ACCESS_RETRIES)} {
+        puts "FAIL: ECO: pin $pin_name has no access point after [dict size $access_nets] new routes"
+        exit 1
+    }
+    set slash [string last / $pin_name]
+    set inst  [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]}]
+    set net   [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    if {$net eq "NULL" || [dict exists $reroute [$net getName]]} {
+        puts "FAIL: ECO: pin $pin_name has no access point, and its net cannot be routed again"
+        exit 1
+    }
+    set handle [open $::env(PRC_ECO_ACCESS_NETS) a]
+    puts $handle [$net getName]
+    close $handle
+    puts "ECO access retry: pin $pin_name has no access point, net [$net getName] listed for the next attempt"
+    exit 1
+}
 
 foreach message [list [eco_routed_check] [eco_router_check $drc_report]] {
     if {$message ne ""} {
