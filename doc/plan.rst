@@ -590,6 +590,19 @@ macro buffer    ``BUFx24_ASAP7_75t_L``    19       the macro gates of one macro
 macro gate      ``ICGx8DC_ASAP7_75t_L``   27       one macro clock pin each
 ==============  ========================  =======  ================================
 
+A tap whose centre falls on a macro block (macros closer than two halos,
+taken as one box) would be legalised to the block's nearest edge, and its
+net would then go round the block to the branch buffers on the far side.
+Such a tap is placed instead just outside one of the block's four edges,
+level with its centre, on the edge from which its ways to its branch
+buffers, each counted round the block, are shortest in sum, and then
+shortest to the farthest of them.
+The sum stands for the net's wire: ranked by the farthest buffer alone
+(trial E7), tap 4 went to the north end of the candidate macro, with 30%
+more wire, and its branch buffers read 53.9 ps at the tree stage. The trunk,
+half and centre buffers stay at their centres, since the ranking cannot see
+their input nets, which would go round the block instead.
+
 Every clock net above the leaf drivers is meant for M6 and M7, and the tree
 is sized for M6 wire. Global route keeps those nets on M6 and M7, and a
 branch buffer with a single load is set back 4 um toward the middle of its
