@@ -48,6 +48,14 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set figures [prc_grt_figures "round $round"]
 }
 
+# The incremental routes of the rounds do not keep the clock layers: in
+# trial E8 the trunk net of tap 4 came out of them with 120 of its 155 um on
+# M2 to M5 (70.6 ps at the tap's input on the extraction), where a new
+# global route of the same tree kept it on M6 and M7. Every net is therefore
+# routed once more from scratch, and the estimate is read again.
+global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_final.rpt
+prc_grt_figures "new route"
+
 # Detailed routing reads the guides from the database; the guide file is
 # written again so that it matches them.
 write_guides $::env(RESULTS_DIR)/route.guide
