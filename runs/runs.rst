@@ -38,6 +38,8 @@ E4    GDS          b9e4689   +15.3***   0        -4.2***   0         0      n/r 
 E5    clock tree   b9e4689   n/r        n/r      n/r       n/a       n/a    n/r         n/r      r07_eco
 R17   GDS          b9e4689   +6.3       0        +9.2      0         0      n/r         78,144   r07_eco
 E6    repair       b9e4689   n/r        n/r      n/r       n/a       27     n/r         n/r      r07_eco
+E7    detail rte   b9e4689   n/r        n/r      n/r       n/r       3      n/r         n/r      r08_taps
+E8    detail rte   b9e4689   n/r        n/r      n/r       n/r       0      n/r         n/r      r08_taps
 ====  ===========  ========  =========  =======  ========  ========  =====  ==========  =======  ====================
 
 Hold is the worst slack at FF in ps. DRC counts the router's violations; two
@@ -52,7 +54,10 @@ and finishing). E3 to E5 start from R16's databases: E3 and R17 take R16's
 routed database through the routing ECO, E3 with the stage before commit
 06af5f0 and R17 with it as committed at e13e985, E4 and E5 rebuild the
 tree on R16's placement, and E6 routes one clock net again on a copy of
-R17's routed database. Three asterisks mark the
+R17's routed database. E7 and E8 rebuild the tree on R16's placement with
+taps moved off macro blocks, E7 with the flow at commit 06f4924 and a tree
+script that ranked the edges by the farthest way (not committed), E8 at
+20d52e5 with the tree script of commit 921ac3f. Three asterisks mark the
 flow's own figure on the extracted route, with both corners in one session. Area at placement counts standard cells and macros. An asterisk marks the
 routing overflow that global placement estimates (share of congested tiles),
 not a global-route result. "n/r" marks a figure that was not kept.
