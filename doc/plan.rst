@@ -571,8 +571,9 @@ encoder retest and packing           lane result register, line buffer and
 
 The clock tree is built by script at the clock-tree stage, before the flow's
 tree builder, which then adds nothing. The clock enters on the west edge. The
-levels below are placed at the centres of their loads, and every register and
-clock gate sits at the same depth.
+levels below are placed at the centres of their loads, except taps whose
+centre falls on a macro block (below), and every register and clock gate
+sits at the same depth.
 
 ==============  ========================  =======  ================================
 Level           Cell                      Count    Drives
@@ -590,13 +591,19 @@ macro buffer    ``BUFx24_ASAP7_75t_L``    19       the macro gates of one macro
 macro gate      ``ICGx8DC_ASAP7_75t_L``   27       one macro clock pin each
 ==============  ========================  =======  ================================
 
-A tap whose centre falls on a macro block (macros closer than two halos,
-taken as one box) would be legalised to the block's nearest edge, and its
-net would then go round the block to the branch buffers on the far side.
-Such a tap is placed instead just outside one of the block's four edges,
-level with its centre, on the edge from which its ways to its branch
-buffers, each counted round the block, are shortest in sum, and then
-shortest to the farthest of them.
+A tap's centre is the middle of the bounding box of its branch buffers,
+taken after their set-back (below). Where that centre falls on a macro block
+or its halo (macros less than two halos of 2 um apart taken as one box, so
+that each 2 x 2 group of page macros is one block), the tap would be
+legalised to the block's nearest edge, and its net would then go round the
+block to the branch buffers on the far side. Such a tap is placed instead
+outside one of the block's four edges, level with its centre, at the halo
+plus half the cell's larger side from the edge, on the edge from which its
+ways to its branch buffers, each counted round the block, are shortest in
+sum, and then shortest to the farthest of them. An edge whose point is off
+the rows or on another block is not taken. The tree stage's log lists each
+tap so moved, its edge and the two lengths. A macro tap (below) stands
+beside its tap wherever the tap is placed.
 The sum stands for the net's wire: ranked by the farthest buffer alone
 (trial E7), tap 4 went to the north end of the candidate macro, with 30%
 more wire, and its branch buffers read 53.9 ps at the tree stage. The trunk,
@@ -898,6 +905,12 @@ listed apart, and any other wire below M6 is a run off the trunk layers,
 which fails the check. The router's pin-access guides reach M1 to M3 in
 each pin's routing cell, and it leaves jogs of 1 to 4 um on M3 beside most
 branch buffers there (run R13), so the check is not met yet.
+
+Global route keeps the clock nets above the leaf drivers on M6 and M7
+(``set_routing_layers -clock``), but its incremental routes after each
+repair round do not: in trial E8 a trunk net came out of them with 120 of
+its 155 um on M2 to M5. After the last round every net is therefore routed
+again from scratch, which keeps the clock layers.
 
 =============
 8. Power grid

@@ -69,6 +69,21 @@ had resized and legalisation had moved). A second ``detailed_route`` in the
 same session, with that pin's net taken off too, reached 10,412 violations
 at 60% of its first pass, which is a new route of most of the block, and was
 stopped. The stage now lists such a net and runs again in a new session.
+Run so on E7's routed database at commit 7da9eed (tree script as in E7),
+the first attempt stopped at the same pin and listed its net::
+
+    ECO access retry: pin u_encoder/data\[199\]$_DFF_P_/SI has no access point, net u_encoder/_00625_ listed for the next attempt
+
+The second attempt routed past it, from 261 violations after the first pass
+down to one after the fifth, which stayed to the tenth: one of the main
+route's metal spacing faults at the notch's west edge, which the ECO
+router's passes cover and could not clear. The stage stopped as it
+should::
+
+    ECO router markers: 1
+    FAIL: ECO: the router left 1 markers (.../5_eco_drc.rpt)
+
+E7 ended there, without a final database or sign-off.
 
 E8: edges ranked by the ways in sum
 ===================================
