@@ -75,10 +75,9 @@ the first attempt stopped at the same pin and listed its net::
     ECO access retry: pin u_encoder/data\[199\]$_DFF_P_/SI has no access point, net u_encoder/_00625_ listed for the next attempt
 
 The second attempt routed past it, from 261 violations after the first pass
-down to one after the fifth, which stayed to the tenth: one of the main
-route's metal spacing faults at the notch's west edge, which the ECO
-router's passes cover and could not clear. The stage stopped as it
-should::
+down to one after the fifth, which stayed to the tenth: a metal spacing
+fault on M4 at the notch's west edge (x = 103.62 um, y = 104.26 um), of the
+same kind as the main route's three. The stage stopped as it should::
 
     ECO router markers: 1
     FAIL: ECO: the router left 1 markers (.../5_eco_drc.rpt)
