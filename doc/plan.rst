@@ -906,11 +906,14 @@ which fails the check. The router's pin-access guides reach M1 to M3 in
 each pin's routing cell, and it leaves jogs of 1 to 4 um on M3 beside most
 branch buffers there (run R13), so the check is not met yet.
 
-Global route keeps the clock nets above the leaf drivers on M6 and M7
+Global route is given M6 and M7 for the clock nets above the leaf drivers
 (``set_routing_layers -clock``), but its incremental routes after each
-repair round do not: in trial E8 a trunk net came out of them with 120 of
-its 155 um on M2 to M5. After the last round every net is therefore routed
-again from scratch, which keeps the clock layers.
+repair round do not keep them: in trial E8 the trunk net of tap 4 came out
+of them with 120 of its 155 um on M2 to M5, where a new route of the tree
+stage's database alone had kept it on M6 and M7. After the last round every
+net is therefore routed again from scratch. In run E9 that new route still
+left the same net with 27.8% of its 143 um on M6 and M7, on a shorter path,
+so the layer range is not held for every net, and the cause is not known.
 
 =============
 8. Power grid

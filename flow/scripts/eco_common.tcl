@@ -67,6 +67,19 @@ proc eco_violators {kind {tag ""}} {
     return $result
 }
 
+# Database instance of a timing cell. The database keeps the escapes of
+# bracketed hierarchy names (g_segment\[2\]) that the timing names drop,
+# so a lookup by name missed every cell below a generate loop. A cell that
+# does not map stops the stage.
+proc eco_db_inst {cell} {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL" || $inst eq ""} {
+        puts "FAIL: ECO: no database instance for [get_full_name $cell]"
+        exit 1
+    }
+    return $inst
+}
+
 # The cell that drives a pin's net, or the pin's own cell for an output
 proc eco_driver {pin_name} {
     set pin [get_pins -quiet $pin_name]

@@ -177,8 +177,8 @@ foreach kind {slew capacitance} {
             puts "ECO $kind at $pin: no driving cell, left"
             continue
         }
-        set inst [$block findInst [get_full_name $cell]]
-        if {$inst eq "NULL" || [dict exists $clock_cells [$inst getName]]} {
+        set inst [eco_db_inst $cell]
+        if {[dict exists $clock_cells [$inst getName]]} {
             puts "ECO $kind at $pin: driven by a clock cell, left"
             continue
         }

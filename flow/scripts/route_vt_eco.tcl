@@ -98,8 +98,8 @@ for {set round 1} {$round <= 4} {incr round} {
             set pin  [lindex $violator 0]
             set cell [eco_driver $pin]
             if {$cell eq ""} continue
-            set inst [$block findInst [get_full_name $cell]]
-            if {$inst eq "NULL" || [dict exists $clock_cells [$inst getName]]} continue
+            set inst [eco_db_inst $cell]
+            if {[dict exists $clock_cells [$inst getName]]} continue
             set master [eco_fastest $inst]
             if {$master eq ""} continue
             eco_swap $inst $master $kind
@@ -130,8 +130,8 @@ for {set round 1} {$round <= 10} {incr round} {
         foreach point [get_property $path points] {
             set pin [get_property $point pin]
             if {[get_property $pin is_port]} continue
-            set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-            if {$inst eq "NULL" || [dict exists $clock_cells [$inst getName]]} continue
+            set inst [eco_db_inst [get_cells -of_objects $pin]]
+            if {[dict exists $clock_cells [$inst getName]]} continue
             set master [eco_fastest $inst]
             if {$master eq ""} continue
             eco_swap $inst $master setup
@@ -165,7 +165,7 @@ if {[dict get [eco_figures "hold check"] hold_endpoints] > 0} {
         foreach point [get_property $path points] {
             set pin [get_property $point pin]
             if {[get_property $pin is_port]} continue
-            set name [get_full_name [get_cells -of_objects $pin]]
+            set name [[eco_db_inst [get_cells -of_objects $pin]] getName]
             if {[dict exists $swapped $name]} {
                 lassign [dict get $swapped $name] old reason
                 replace_cell [get_cells $name] [lindex [get_lib_cells */$old] 0]
