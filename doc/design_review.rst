@@ -494,3 +494,99 @@ findings are listed below with the answer and the run that covers each.
      - note
      - Section 5.2 now states SS and FF, between which TT lies.
      - ``make check-macro-clock-gap``.
+
+=====================================
+5. Review of the tap placement rule
+=====================================
+
+The placement of taps off macro blocks in 6.1 was reviewed against the
+requirements and the plan alone, before any routed figure of the rule
+existed. The review found that the plan gave no routed figure for the rule,
+and that the ranking, the trunk net above the tap, the drop beside tap 14
+and the geometry needed stating. Its findings are listed below with the
+answer and the run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Item
+     - Finding
+     - Severity
+     - Answer
+     - Covered by
+   * - DR40
+     - No figure shows that the rule closes tap 14's slew, which is its
+       purpose.
+     - serious
+     - The rule is judged on the routed extraction only (runs E7, E8 and
+       R18 in ``runs/r08_taps.rst``).
+     - Tap 14's branch buffers at SS: 37.0 to 43.4 ps (E7), 36.2 to 40.9
+       ps (E8), 36.5 to 42.7 ps (R18, routed database before the ECO),
+       against 67.8 ps in R17.
+   * - DR41
+     - The ranking by the ways in sum serves wire, not the farthest load,
+       which sets the slew.
+     - moderate
+     - Both rankings were run. By the farthest way (E7) tap 4 went north
+       of the candidate macro with 30% more wire, and its branch buffers
+       read 60.9 ps. The ranking by sum is kept.
+     - Clock-tree report on E7's and R18's routed extractions.
+   * - DR42
+     - Slew at the tree stage does not predict the routed slew (49.0 ps
+       against 67.9 ps in R16).
+     - moderate
+     - Agreed. 6.1 states the tree stage's figures as estimates, and the
+       rule was judged after routing.
+     - ``runs/r08_taps.rst``.
+   * - DR43
+     - The trunk net into a moved tap is not ranked, and a farther tap
+       changes its region's insertion delay.
+     - moderate
+     - The trunk net of tap 14 is shorter from the north end, since trunk
+       3 stands east of the block. Skew is read on every release run.
+     - Clock-tree report on R18: trunk 3's input and register skew.
+   * - DR44
+     - The plan did not say whether the macro tap moves with its tap, on
+       which the macro clock lateness of 9.5 rests.
+     - moderate
+     - 6.1 now says that the macro tap stands beside its tap wherever the
+       tap is placed.
+     - Sign-off's hold and ``make check-macro-clock-gap`` on R18.
+   * - DR45
+     - VDD drop had 0.08 points of margin at ``clkmacro_tap_7`` beside tap
+       14, and the rule moves both buffers.
+     - serious
+     - No drop estimate per edge was made. The drop is read on the release
+       run.
+     - Sign-off's ``ir`` on R18.
+   * - DR46
+     - The halo, the offset from the edge, the tap's centre and the
+       excluded places were not defined.
+     - moderate
+     - 6.1 now gives them: a 2 um halo, macros less than 4 um apart joined,
+       the halo plus half the cell's larger side, the middle of the branch
+       buffers after their set-back, and no point off the rows or on
+       another block. The page macros of each 2 x 2 group abut, so each
+       group is one block.
+     - The tree stage's log of each moved tap.
+   * - DR47
+     - The north end of page macros 4 and 5 is the band under the notch,
+       where the host-write pins and the buses across the elbow run.
+     - moderate
+     - The band's routing is judged by global route's overflow and the
+       router's markers, and its clock wire by the trunk report.
+     - R18: no overflow at global route, no router marker, trunk report.
+   * - DR48
+     - 6.1's opening, the tap 14 text and the figures of 8.3 and 9.5
+       describe the tree before the rule.
+     - minor
+     - 6.1's opening now names the exception. The figures of 8.3 and 9.5
+       are marked with the runs that made them.
+     - None.
+   * - DR49
+     - Nothing checks the rule as built.
+     - minor
+     - The tree stage logs each moved tap, its edge and both lengths. No
+       own check reads that log, and none is planned.
+     - None.

@@ -628,7 +628,10 @@ tap 14 with four of them, which gave 80 ps of slew at its branch buffers at
 SS and 62.9 ps at TT at registers below it. Clock slew is at most 60 ps at
 every pin. On run R16 sign-off reads 33.3 ps at most at TT, and the
 project's clock-tree report on the extraction reads 67.9 ps at SS and
-65.1 ps at FF at tap 14's branch buffers, which is open. Tap 14's region
+65.1 ps at FF at tap 14's branch buffers. With tap 14 off the macro block
+(run R18), the report reads 55.0 ps at SS and 50.8 ps at FF at worst, at
+the centre buffer's input, and tap 14's branch buffers 36.5 to 42.7 ps at
+SS on the routed database. Tap 14's region
 lies on both sides of page macro 4, and its tap, legalised to the macro's
 west edge, reaches the east branch buffers round the macro's north end,
 about 64 um of wire to the farthest of them. Splitting such

@@ -2,14 +2,15 @@
 .. r08_taps.rst                 Taps off macro blocks, clock layers at global route
 .. ============================================================================
 
-#######################################################
-E7 and E8: Taps off macro blocks, clock layers at route
-#######################################################
+###############################################################
+E7, E8 and R18: Taps off macro blocks, clock layers at route
+###############################################################
 
 R17 left two of the project's own reports open: 67.8 ps of clock slew at SS
 at tap 14's branch buffers against 60 ps, and trunk wire below M6. Both
 trials below rebuild the tree on R16's placement (clean clone at f64766c),
-each in a folder of its own, at 9 threads (E7) and 5 threads (E8).
+each in a folder of its own, at 9 threads (E7) and 5 threads (E8). R18
+continues from E8's tree stage with the flow as committed.
 
 Cause
 =====
@@ -115,3 +116,86 @@ from scratch after the rounds.
 
 E8 was stopped during its routing ECO, which ran the stage as committed
 before the change for pins without access point.
+
+R18: new global route and name lookup in the ECO
+================================================
+
+R18 takes E8's tree stage database (its inputs hash as at commit 4d34664)
+and runs global route, detailed route, the routing ECO and finishing at
+commit 4d34664 at 9 threads: global route with the new route after the
+repair rounds (29 minutes), the detailed router to no violation after 9
+passes (39 minutes), the ECO (22 minutes, 16 in its router) and finishing
+(10 minutes).
+
+The new global route took the estimate from +12.6 ps to -15.7 ps of setup
+with 37 slew misses, and left no overflow. It did not keep tap 4's trunk
+net on M6 and M7 either: the routed net has 143 um, 27.8% of it on M6 and
+M7, mostly on M5 along the candidate macro's east edge and the core's west
+edge, on a shorter path than in E8 (155 um). On the routed extraction,
+before the ECO, every tree pin was under 60 ps at SS:
+
+=========================  ==============  ==============  ==============
+Tree pin input, SS         R17 (final)     E8 (routed)     R18 (routed)
+=========================  ==============  ==============  ==============
+tap 14's branch buffers    35.5-67.8 ps    36.2-40.9 ps    36.5-42.7 ps
+``clock_tap_4_0``          under 49.9 ps   70.6 ps         53.9 ps
+``clock_centre_0``         54.9 ps         52.1 ps         55.0 ps
+tap 12's branch buffers    43.3-50.6 ps    39.7-52.2 ps    up to 54.5 ps
+=========================  ==============  ==============  ==============
+
+The first ECO at commit 8c8f286 left two pins over 90 ps in the RAM
+wrappers (94 and 95 ps), reported as driven by clock cells. The stage looked
+the driving cell up in the database by its timing name, which drops the
+escapes that the database keeps in ``g_segment\[2\]``, so every cell below
+a generate loop was missed, by the resizing, by the flavour swaps and by
+their hold undo. It now maps cells with ``sta::sta_to_db_inst`` and stops
+on a cell that does not map. Run again at 4d34664, the ECO resized 29
+drivers (the two in the RAM wrappers among them), routed 54 nets to no
+router marker, and swapped 110 cells for setup::
+
+    ECO net start    setup     0.48 ps (0 endpoints)  hold     1.13 ps (0 endpoints)  slew misses 75  cap misses 0
+    ECO router markers: 0
+    ECO end          setup    15.50 ps (0 endpoints)  hold     1.13 ps (0 endpoints)  slew misses 1  cap misses 0
+
+The one miss left is a pin whose net the ECO did not touch, beside nets it
+routed again. ``make signoff SIGNOFF_ARGS=--record`` at 4d34664 (25
+minutes at 8 jobs) failed on that pin alone::
+
+    FAIL  electrical   11 of 13 items passed, 641 s
+            fail slew/func/SS: 1 pins over; worst u_encoder/data[86]$_DFF_P_/D 0.09011 ns (at most 0.09)
+    SIGNOFF FAIL prc (not signed off): 26 passed; failed: electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Its driver, ``u_encoder/_15414_``, is an ``AO21x1_ASAP7_75t_SL``, so no
+flavour swap helps and a larger cell needs a new route. Every other check
+passed, with the figures below against R17's:
+
+==============================  =========================  =========================
+Sign-off figure                 R17                        R18
+==============================  =========================  =========================
+setup, SS                       +6.3 ps                    +15.5 ps
+hold, SS / TT / FF              +27.5 / +18.1 / +9.2 ps    +25.2 / +13.4 / +6.7 ps
+data slew, SS                   89.0 ps                    90.11 ps (1 pin over)
+clock slew, TT                  33.3 ps                    32.8 ps
+port register skew, SS          31.3 ps                    18.5 ps
+static drop, VDD / VSS          2.42 / 2.00%               1.48 / 1.44%
+power                           62.86 mW                   62.84 mW
+wire length                     617.5 mm                   604.1 mm
+DRC, routing, LVS, IR           pass                       pass
+==============================  =========================  =========================
+
+The drop's peak left tap 14's place: R18 reads it on VDD at ``clock_half_1``
+(108.2, 68.9) and on VSS at ``clock_branch_12_4`` (106.9, 40.5).
+
+A second pass of the net ECO on its own new extraction, or a selection of
+pins a little under the limit on the first, would take the last pin.
+Neither was run.
+
+Own checks on R18's final database, run beside its sign-off at 4d34664: the
+views and their checks, the macro clock gap, the Vt mix, the power sources,
+scan shift and four-state simulation on the final netlist, the floorplan,
+the derates and every failing case passed. The clock-tree report passed at
+both corners, and the trunk report failed on tap 4's trunk net::
+
+    Worst clock slew:  55.0 ps at clock_centre_0/A (12776 pins, limit 60 ps)   (SS; skew 43.5 ps)
+    Worst clock slew:  50.8 ps at clock_centre_0/A (12776 pins, limit 60 ps)   (FF; skew 32.6 ps)
+    Trunk runs on M6/M7: 93.4% of 4574.80 um

@@ -40,6 +40,7 @@ R17   GDS          b9e4689   +6.3       0        +9.2      0         0      n/r 
 E6    repair       b9e4689   n/r        n/r      n/r       n/a       27     n/r         n/r      r07_eco
 E7    detail rte   b9e4689   n/r        n/r      n/r       n/r       3      n/r         n/r      r08_taps
 E8    detail rte   b9e4689   n/r        n/r      n/r       n/r       0      n/r         n/r      r08_taps
+R18   GDS          b9e4689   +15.5      0        +6.7      0         0      n/r         77,457   r08_taps
 ====  ===========  ========  =========  =======  ========  ========  =====  ==========  =======  ====================
 
 Hold is the worst slack at FF in ps. DRC counts the router's violations; two
@@ -57,7 +58,9 @@ tree on R16's placement, and E6 routes one clock net again on a copy of
 R17's routed database. E7 and E8 rebuild the tree on R16's placement with
 taps moved off macro blocks, E7 with the flow at commit 06f4924 and a tree
 script that ranked the edges by the farthest way (not committed), E8 at
-20d52e5 with the tree script of commit 921ac3f. Three asterisks mark the
+20d52e5 with the tree script of commit 921ac3f. R18's figures are
+sign-off's, from E8's tree stage with global route, routing, the ECO and
+finishing at commit 4d34664; its sign-off failed on one pin's slew. Three asterisks mark the
 flow's own figure on the extracted route, with both corners in one session. Area at placement counts standard cells and macros. An asterisk marks the
 routing overflow that global placement estimates (share of congested tiles),
 not a global-route result. "n/r" marks a figure that was not kept.

@@ -10,22 +10,30 @@ derate, with 19 kit SRAM macros on an L-shaped outline.
 
 ![Routed layout, run R17: lanes blue, selection orange, page buffer green, host write purple, encoder brown, egress pink, candidates cyan, ingress olive, macros grey](runs/prc_routed.png)
 
-The design is **signed off**: `make signoff SIGNOFF_ARGS=--record` at commit
-e13e985 ended in SIGNOFF PASS with 27 checks passed (run R17,
-`runs/r07_eco.rst`, `runs/signoff.csv`). Its build folder has no locked
+The design is **signed off** as run R17: `make signoff SIGNOFF_ARGS=--record`
+at commit e13e985 ended in SIGNOFF PASS with 27 checks passed
+(`runs/r07_eco.rst`, `runs/signoff.csv`). Its build folder has no locked
 limits beside it, so the lock check was not applicable there; `signoff run
 --only lock` in the development checkout at that commit passes. R17's flow
 is run R16's, built from a clean checkout of commit f64766c with an empty
 `build/` to the routed database in 97 minutes at 9 threads, followed by the
 post-route ECO and finishing stages as committed at e13e985 on the same
-build (their inputs have not changed since commit 06af5f0). The routing ECO
-resized 11 drivers, shifted one clock gate by a site and routed 24 nets
-again, which closed R16's data slew (3 pins over 90 ps at SS) and its one
-DRC marker (V1.S.2). Two of the project's own reports remain open: the
-clock-tree report reads 67.8 ps of slew at SS at tap 14's branch buffers
-against its 60 ps, and the clock-trunk report finds trunk wire below M6.
-Timing through the macros, power and drop rest on the macros' typical-only
-Liberty and are estimates.
+build. Two of the project's own reports remain open on R17: the clock-tree
+report reads 67.8 ps of slew at SS at tap 14's branch buffers against its
+60 ps, and the clock-trunk report finds trunk wire below M6. Timing through
+the macros, power and drop rest on the macros' typical-only Liberty and are
+estimates.
+
+**The flow as committed is not signed off.** Since R17 it places taps off
+macro blocks, routes every net again at the end of global route, and maps
+cells to the database by `sta::sta_to_db_inst` in the routing ECO, whose
+lookup by name had missed every cell below a generate loop. Its run R18
+(`runs/r08_taps.rst`, flow at commit 4d34664 from R16's placement) ended in
+SIGNOFF FAIL on a single pin, `u_encoder/data[86]$_DFF_P_/D` at 90.11 ps
+against 90 ps at SS, with every other check passing and setup at +15.5 ps,
+static drop at 1.48%, and the clock-tree report's slew met (55.0 ps at SS,
+50.8 ps at FF).
+`make` at the current commit runs R18's flow, not R17's.
 
 ## Targets and results
 
@@ -62,8 +70,8 @@ whose sign-off, views and own checks ran at e13e985.
 ## Closed and open
 
 Closed: the specification and interface (`doc/`), the design review
-(DR1 to DR39, with the reviews of the macro clock gates and of the macro
-taps), the Murphi model of host writes, the RTL, frozen at commit 513d8e8 and
+(DR1 to DR49, with the reviews of the macro clock gates, the macro taps
+and the tap placement off macro blocks), the Murphi model of host writes, the RTL, frozen at commit 513d8e8 and
 changed once since for the macro clock gates, the reference model and the
 self-checking testbench with its bound checks of the early-write table and
 of the 27 macro clock gates, constraints for the `func` and `shift` modes,
@@ -78,27 +86,35 @@ Open, under the project's own keys in `signoff/pending` (sign-off does not
 judge them):
 
 * the clock-tree report reads 67.8 ps at SS and 65.0 ps at FF at tap 14's
-  branch buffers against its 60 ps at every tree pin, where sign-off judges
-  register pins at TT (33.3 ps). Tap 14's region lies on both sides of page
-  macro 4, and its net reaches the east side round the macro's north end.
-  Splitting such regions into two taps (trials E4 and E5) moved the worst
-  slew to the trunk nets, and a rule of twice the width on the net (E6) made
-  it worse, so the fix needs the levels above the taps, or the macro grid's
-  tracks over the macro, to change too;
-* the clock-trunk report finds 95.5% of the trunk runs on M6 and M7, with
-  205 um below M6, mostly jogs of a few um beside branch buffers and macro
-  taps.
+  branch buffers in R17, against its 60 ps at every tree pin. With tap 14
+  placed at the north end of page macros 4 and 5 (R18), that report passes
+  at SS and FF on R18's final database (55.0 and 50.8 ps at
+  `clock_centre_0/A`, register skew 43.5 and 32.6 ps against R17's 61.9 and
+  51.6 ps), but R18 is not signed off;
+* the clock-trunk report finds 95.5% of the trunk runs on M6 and M7 in R17
+  (205 um below M6, mostly jogs of a few um beside branch buffers and macro
+  taps), and 93.4% in R18, where global route left tap 4's trunk net mostly
+  on M4 and M5 although it is given M6 and M7. The cause is not known.
 
-Also open or thin: VDD drop has 0.08 points of margin, with its peak at the
-macro tap beside tap 14 (DR38); the macro tap stands beside its tap rather
-than toward its loads (DR36); data slew at SS is 89.0 ps against 90 ps on
-one pin. The macro gate check runs in `make -f tb/tb.mk bench` only, since
+Also open or thin: R18 misses sign-off on one data pin by 0.11 ps, a pin
+that the routing ECO did not touch, beside nets it routed again; a second
+pass of the net ECO on its own extraction would take it, and was not run.
+R17's VDD drop has 0.08 points of margin, with its peak at the macro tap
+beside tap 14 (DR38); R18 reads 1.48%. The macro tap stands beside its tap
+rather than toward its loads (DR36). R17's routing ECO and flavour swaps
+never touched a cell below a generate loop (the name lookup above), and its
+sign-off passed with that. The global route of the current flow reads
+-15.7 ps of setup on its estimate after the new route (R18, +15.5 ps at
+sign-off).
+The macro gate check runs in `make -f tb/tb.mk bench` only, since
 sign-off's bench builds the package and the bench without the bound checks.
 The ECO's marker list is written by hand from a sign-off run's DRC markers,
 and sign-off's deck reads 65 of 324 windows, so markers elsewhere in the
 layout would not be seen. The ECO's stops are seen to refuse bad inputs
-made in memory from R17's ECO output (`make check-eco-stops-bad`), not in a
-run of the stage itself.
+made in memory from the ECO's output (`make check-eco-stops-bad`, on R17 and
+R18); of its stops, only the router marker stop has fired in a run of the
+stage itself (trial E7), and its new attempt after a pin without access
+point ran once, in E7.
 
 ## Building and testing
 
