@@ -125,7 +125,7 @@ The test command, which CI runs, is
 It calls `make ci`, which runs `signoff run --only lock,design,bench,mutants,coverage`
 beside synthesis and placement, then `signoff run --early` on the placed
 database and the floorplan and scan check with its failing case. From a fresh
-clone with an empty HOME it took 14.1 minutes at commit e13e985 with the 8
+clone with an empty HOME it took 14.2 minutes at commit 7c7e893 (14.1 at e13e985) with the 8
 flow threads and 7 sign-off jobs that `.ci/run` sets (15.9 at 6fe540d, 15.3 at 22293a2), and 16.9 minutes at
 commit 32e3cc0 with 3 and 2 beside a 10-thread flow run (32 minutes at
 commit 85a1f37, before the two halves ran side by side).
