@@ -103,6 +103,14 @@ export DETAILED_ROUTE_END_ITERATION = 10
 # give. The margin covers a new route of the net that differs from the old.
 export PRC_ECO_SLEW_MARGIN = 20
 
+# Pins within this many percent of the slew limit are taken as well. In run
+# R18 the net ECO took the 75 pins over 90 ps on the routed database's
+# extraction; u_encoder/data[86]$_DFF_P_/D read 89.4 ps there and 90.11 ps at
+# sign-off after the new routes of the ECO's nets, with its own net and
+# driver untouched. The same extraction lists 109 pins at 87 ps and over.
+# The resize target then counts from the selection limit.
+export PRC_ECO_SLEW_SELECT = 3
+
 # A moved cell can take the access point of a neighbour's pin whose net was
 # not touched (DRT-1231 in trial E7, at a scan input beside a resized
 # driver). The net ECO then takes that net's wire off too and routes again,

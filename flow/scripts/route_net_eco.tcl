@@ -5,11 +5,13 @@
 # Runs on the routed database with its extraction (route_extract.tcl), before
 # the flavour swaps (route_vt_eco.tcl), which then work on a fresh extraction.
 #
-# 1  slew and capacitance: the driver of each data pin over its limit takes
-#    its own size in the SL flavour or a larger cell of its function, the
-#    first that brings every pin of its net under the limit less
-#    PRC_ECO_SLEW_MARGIN percent on this extraction (a new route of the net
-#    may differ), else the one with the least slew;
+# 1  slew and capacitance: the driver of each data pin over its capacitance
+#    limit, or within PRC_ECO_SLEW_SELECT percent of its slew limit (new
+#    routes of nearby nets can add a little), takes its own size in the SL
+#    flavour or a larger cell of its function, the first that brings every
+#    pin of its net under the listed limit less PRC_ECO_SLEW_MARGIN percent
+#    on this extraction (a new route of the net may differ), else the one
+#    with the least slew;
 # 2  markers: at each sign-off DRC marker of a cut rule listed in
 #    PRC_ECO_MARKERS (x and y in um, rule, run), the cell under the router's
 #    via is shifted along its row by an odd number of sites;
@@ -167,9 +169,38 @@ proc eco_net_slew {inst} {
     return $worst
 }
 
+# The design's slew limit as the SDC sets it, read from the file so that
+# the selection limit can be set and the limit put back
+proc eco_design_slew_limit {} {
+    set limits {}
+    set handle [open $::env(PRC_SDC_FILE)]
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^\s*set_max_transition\s+([0-9.]+)\s+\[current_design\]\s*$} $line -> value]} {
+            lappend limits $value
+        }
+    }
+    close $handle
+    if {[llength $limits] != 1} {
+        puts "FAIL: ECO: expected one 'set_max_transition LIMIT \[current_design\]' in $::env(PRC_SDC_FILE), found [llength $limits]"
+        exit 1
+    }
+    return [lindex $limits 0]
+}
+
 set resized [dict create]
 foreach kind {slew capacitance} {
-    foreach violator [eco_violators $kind net] {
+    if {$kind eq "slew"} {
+        set design_limit [eco_design_slew_limit]
+        set select_limit [expr {$design_limit * (100.0 - $::env(PRC_ECO_SLEW_SELECT)) / 100.0}]
+        set_max_transition $select_limit [current_design]
+        set violators [eco_violators slew net]
+        set_max_transition $design_limit [current_design]
+        puts [format "ECO: %d pins at or over %.1f ps of slew (the limit of %s ps less %s%%) listed" \
+            [llength $violators] $select_limit $design_limit $::env(PRC_ECO_SLEW_SELECT)]
+    } else {
+        set violators [eco_violators $kind net]
+    }
+    foreach violator $violators {
         lassign $violator pin limit
         set slew_target [expr {$limit * (100.0 - $::env(PRC_ECO_SLEW_MARGIN)) / 100.0}]
         set cell [eco_driver $pin]
