@@ -1,0 +1,160 @@
+.. ============================================================================
+.. r09_release.rst              Slew selection margin in the routing ECO
+.. ============================================================================
+
+###############################################################
+R19: Slew selection margin in the routing ECO, signed off
+###############################################################
+
+R18 failed sign-off on one pin, ``u_encoder/data[86]$_DFF_P_/D`` at
+90.11 ps against 90 ps at SS, with every other check passing. R19 runs the
+routing ECO and finishing again on R18's routed database with the change
+below, and is signed off.
+
+Cause
+=====
+
+The net ECO takes the data pins over their slew limit on the routed
+database's extraction. R18's extraction (``5_2_drt.spef``) listed 75 pins
+over 90 ps; ``u_encoder/data[86]$_DFF_P_/D`` read 89.4 ps there and was not
+among them. After the ECO had routed its 54 nets again, the fresh
+extraction read 90.11 ps at that pin, with its own net and its driver
+``u_encoder/_15414_`` (``AO21x1_ASAP7_75t_SL``) untouched. The flavour
+swaps that follow have no faster flavour of an SL cell to give, and a
+larger cell needs a new route, which only the net ECO makes.
+
+On the same extraction, the number of pins at or over a lower limit is:
+
+=====================  ======
+Limit at SS            Pins
+=====================  ======
+90 ps                  75
+88 ps                  97
+87 ps                  109
+86 ps                  126
+85 ps                  151
+=====================  ======
+
+Change
+======
+
+The net ECO now lists the pins within ``PRC_ECO_SLEW_SELECT`` percent of
+their slew limit (3%, in ``flow/backend.mk``): it reads the design's limit
+from the SDC's one ``set_max_transition LIMIT [current_design]`` line (a
+file without exactly one such line stops the stage), sets the lower limit
+for the listing and puts the SDC's limit back before any figure is read.
+The resize target, 20% under the listed limit, then counts from the lower
+limit (69.8 ps in place of 72 ps). Commit a3de9cd.
+
+R19
+===
+
+R19 copies R18's build folder (E8's tree stage, global route and detailed
+route at commit 4d34664) into a folder of its own and runs ``make final``
+at commit a3de9cd at 7 threads. Only the ECO and finishing stages ran
+again, since their inputs' hashes changed (36 minutes: the net ECO 23, of
+which 12 in the router's pin access, the flavour swaps 3, finishing 7).
+
+The net ECO listed 104 pins at or over 87.3 ps, resized 34 drivers (R18:
+29), of which 25 moved in legalisation, and routed 64 nets again (R18: 54)
+to no router marker. The missed pin's driver was among them::
+
+    ECO resize u_encoder/_15414_ AO21x1_ASAP7_75t_SL -> AO21x2_ASAP7_75t_SL for slew at u_encoder/_15414_/Y: 89.4 -> 50.2 ps on this extraction
+
+The flavour swaps then started on the fresh extraction with one pin over
+90 ps, which one swap took (``u_encoder/place26327``, ``BUFx5`` from L to
+SL), and swapped 110 cells for setup::
+
+    ECO start        setup     0.52 ps (0 endpoints)  hold     1.13 ps (0 endpoints)  slew misses 1  cap misses 0
+    ECO end          setup    15.76 ps (0 endpoints)  hold     1.13 ps (0 endpoints)  slew misses 0  cap misses 0
+
+``make signoff SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record`` at a3de9cd (36
+minutes)::
+
+    SIGNOFF PASS prc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The lock was not applicable in the build's clone, which has no locked
+limits beside it; ``signoff run --only lock`` in the development checkout
+passes. Sign-off's figures against R17 (the design signed off before) and
+R18:
+
+==============================  =======================  =======================  =======================
+Sign-off figure                 R17                      R18                      R19
+==============================  =======================  =======================  =======================
+setup, SS                       +6.3 ps                  +15.5 ps                 +15.8 ps
+setup, TT / FF                  +162.6 / +221.3 ps       n/r                      +165.4 / +224.6 ps
+hold, SS / TT / FF              +27.5 / +18.1 / +9.2 ps  +25.2 / +13.4 / +6.7 ps  +25.2 / +13.4 / +6.7 ps
+data slew, SS / TT / FF         89.0 / 78.8 / 79.7 ps    90.11 ps (1 pin over)    87.0 / 83.7 / 87.7 ps
+capacitance, SS                 6.5 fF                   n/r                      6.4 fF (limit 23.0)
+clock slew, TT                  33.3 ps                  32.8 ps                  32.8 ps
+port register skew, SS          31.3 ps                  18.5 ps                  18.5 ps
+static drop, VDD / VSS          2.42 / 2.00%             1.48 / 1.44%             1.48 / 1.44%
+power, TT, workload             62.86 mW                 62.84 mW                 62.85 mW
+placed cells                    78,144                   77,457                   77,457
+wire length                     617.5 mm                 604.1 mm                 604.1 mm
+DRC, routing, LVS, IR           pass                     pass                     pass
+==============================  =======================  =======================  =======================
+
+The worst data slews are at ``egr_data[47]`` (SS), ``u_encoder/_15321_/A1``
+(TT) and ``u_encoder/_11209_/A2`` (FF). The worst setup path runs from
+``u_egress/data_phase`` to ``u_encoder/data[59]``; hold at FF is worst from
+``u_page_buffer/macro_line[470]`` to ``line[470]``. The drop peaks at
+``clock_half_1`` (VDD) and ``clock_branch_12_4`` (VSS), as in R18. Timing
+through the macros, power and drop rest on the macros' typical-only
+Liberty and are estimates.
+
+Own checks on R19's final database at a3de9cd, run beside its sign-off:
+
+==========================================  ========================================================
+Check                                       R19
+==========================================  ========================================================
+``make views``, ``views-check``             4,004 arcs within 0.34 ps (SS) and 0.27 ps (FF) of flat timing; pins in the buffer order
+``make clock-tree-report``                  pass: 55.0 ps at SS, 50.8 ps at FF at ``clock_centre_0/A``; skew 43.4 and 32.6 ps
+``make clock-trunk-report``                 fail: 93.4% of 4,574.8 um of runs on M6/M7 (below)
+``make check-macro-clock-gap``              pass: 0.9 ps at most at FF, bound 10 ps
+``make check-vt-mix``                       pass: SLVT 21.92% of 77,457 cells
+``make check-power-sources``                pass
+``make scan-shift-final``                   pass: 16 chains, 11,031 flops
+``make xprop-final``                        pass
+``make check-floorplan``                    pass
+``make check-derates``                      pass: 6 scenarios
+every ``-bad`` case of these checks         refused its bad input
+``make check-eco-markers-bad``              refused the metal rule
+``make check-eco-stops-bad``                every stop refused its bad input
+==========================================  ========================================================
+
+Trunk net of tap 4 at global route
+==================================
+
+R19 keeps R18's global and detailed routes, and with them
+``clock_trunk_1_net`` (tap 4's trunk net) at 39.8 of its 143.4 um on M6 and
+M7, the rest on M4 and M5 along the candidate macro's east edge. The
+global router is given M6 and M7 for clock nets with no register clock pin
+(``set_routing_layers -clock M6-M7``), and the net's seven pins are all
+``BUFx24`` pins.
+
+Three scratch global routes with the flow's settings (``grt_layers.tcl``,
+the flow's ``global_route`` arguments), each in a session of its own at 2
+to 3 threads, guides written and counted by layer for that net (guide
+boxes, the seven pins' via stacks included):
+
+======================================  ====  ====  ====  ====  ====  ====  ====
+Database, session                       M1    M2    M3    M4    M5    M6    M7
+======================================  ====  ====  ====  ====  ====  ====  ====
+R18's global route (``route.guide``)    7     7     7     13    12    3     0
+A: ``5_1_grt.odb``, ``pin_access``      7     7     7     13    12    3     0
+B: ``4_cts.odb``, ``pin_access``        7     10    17    14    9     5     1
+C: ``4_cts.odb``, no ``pin_access``     7     7     7     7     7     20    7
+======================================  ====  ====  ====  ====  ====  ====  ====
+
+Only the pin stacks leave M6 and M7 without ``pin_access`` (C), as in the
+trial of run E8, which ran no ``pin_access``. With it, which ORFS runs
+before every global route of the flow, the net is routed on the lower
+layers from the tree stage's database on (B), so the new route after the
+repair rounds could not keep it up. The other trunk nets are not affected
+(``clock_trunk_0_net``: 13 M6 and 5 M7 guides in all four). How pin access
+changes this net's layer range inside the global router was not found.
+An incremental route of the trunk nets with the signal layers set to M6
+and M7 (a scratch session on A's database, with an iterm of each net
+disconnected and connected again) left the database's guides as they were,
+and was not pursued.

@@ -8,64 +8,55 @@ greedily, and streams the page out recompressed on a 256-bit egress. It is
 built flat in ASAP7 for 1.1 GHz at SS, 0.63 V, 100 C with the ten-year aging
 derate, with 19 kit SRAM macros on an L-shaped outline.
 
-![Routed layout, run R17: lanes blue, selection orange, page buffer green, host write purple, encoder brown, egress pink, candidates cyan, ingress olive, macros grey](runs/prc_routed.png)
+![Routed layout, run R19: lanes blue, selection orange, page buffer green, host write purple, encoder brown, egress pink, candidates cyan, ingress olive, macros grey](runs/prc_routed.png)
 
-The design is **signed off** as run R17: `make signoff SIGNOFF_ARGS=--record`
-at commit e13e985 ended in SIGNOFF PASS with 27 checks passed
-(`runs/r07_eco.rst`, `runs/signoff.csv`). Its build folder has no locked
+The design is **signed off** as run R19: `make signoff SIGNOFF_ARGS=--record`
+at commit a3de9cd ended in SIGNOFF PASS with 27 checks passed
+(`runs/r09_release.rst`, `runs/signoff.csv`). Its build folder has no locked
 limits beside it, so the lock check was not applicable there; `signoff run
---only lock` in the development checkout at that commit passes. R17's flow
-is run R16's, built from a clean checkout of commit f64766c with an empty
-`build/` to the routed database in 97 minutes at 9 threads, followed by the
-post-route ECO and finishing stages as committed at e13e985 on the same
-build. Two of the project's own reports remain open on R17: the clock-tree
-report reads 67.8 ps of slew at SS at tap 14's branch buffers against its
-60 ps, and the clock-trunk report finds trunk wire below M6. Timing through
-the macros, power and drop rest on the macros' typical-only Liberty and are
-estimates.
+--only lock` in the development checkout at that commit passes. R19 was
+not built in one go from an empty `build/`: its placement is run R16's
+(clean checkout of commit f64766c, empty `build/`), its clock tree stage is
+trial E8's (commit 20d52e5 with the tree script of 921ac3f), its global and
+detailed routes are run R18's (commit 4d34664), and its routing ECO and
+finishing ran at a3de9cd; at each step the stages' input hashes were those
+of the commit named, so that `make` at a3de9cd reran only the ECO and
+finishing. One of the project's own reports remains open on R19: the
+clock-trunk report finds trunk wire below M6. Timing through the macros,
+power and drop rest on the macros' typical-only Liberty and are estimates.
 
-**The flow as committed is not signed off.** Since R17 it places taps off
-macro blocks, routes every net again at the end of global route, and maps
-cells to the database by `sta::sta_to_db_inst` in the routing ECO, whose
-lookup by name had missed every cell below a generate loop. Its run R18
-(`runs/r08_taps.rst`, flow at commit 4d34664 from R16's placement) ended in
-SIGNOFF FAIL on a single pin, `u_encoder/data[86]$_DFF_P_/D` at 90.11 ps
-against 90 ps at SS, with every other check passing and setup at +15.5 ps,
-static drop at 1.48%, and the clock-tree report's slew met (55.0 ps at SS,
-50.8 ps at FF).
-`make` at the current commit runs R18's flow, not R17's.
+`make` at the current commit runs R19's flow.
 
 ## Targets and results
 
 The targets of the specification are listed below against the results of
-R17 (`runs/r07_eco.rst`, `runs/signoff.csv`), whose flow ran at commit
-f64766c to routing and at e13e985 for the ECO and finishing stages, and
-whose sign-off, views and own checks ran at e13e985.
+R19 (`runs/r09_release.rst`, `runs/signoff.csv`), whose sign-off, views and
+own checks ran at commit a3de9cd.
 
 | Target | Specification | Result | Source, run and commit |
 |---|---|---|---|
-| Clock at SS, aged | 909 ps | met: +6.3 ps (`egr_ready` to the egress data register); +162.6 ps at TT, +221.3 ps at FF | signoff `slack`, R17 |
-| Hold, every corner | no violation | met: +27.5 ps at SS, +18.1 ps at TT, +9.2 ps at FF | signoff `slack`, R17 |
-| Page cycles, 8 lanes | at most 1,300 | 1,157 (`+test=workload +seed=1`) | signoff `bench`, R17 |
-| Cells | about 50,000 planned | 58,678 synthesized; 78,144 placed, without fill and taps | signoff `size`, `placement`, R17 |
-| Outline | die at most 29,860 um2, L with the notch at the northeast | 172.8 x 172.8 um, 29,860 um2, notch from (103.68, 95.04) | signoff `goals`, R17 |
+| Clock at SS, aged | 909 ps | met: +15.8 ps (`u_egress/data_phase` to the encoder's data register); +165.4 ps at TT, +224.6 ps at FF | signoff `slack`, R19 |
+| Hold, every corner | no violation | met: +25.2 ps at SS, +13.4 ps at TT, +6.7 ps at FF | signoff `slack`, R19 |
+| Page cycles, 8 lanes | at most 1,300 | 1,157 (`+test=workload +seed=1`) | signoff `bench`, R19 |
+| Cells | about 50,000 planned | 58,678 synthesized; 77,457 placed, without fill and taps | signoff `size`, `placement`, R19 |
+| Outline | die at most 29,860 um2, L with the notch at the northeast | 172.8 x 172.8 um, 29,860 um2, notch from (103.68, 95.04) | signoff `goals`, R19 |
 | Utilization | 50% at the outline | 59.5% of the L core (sign-off reads the bounding box: 48.6%) | signoff `placement`, R16 (same placement) |
-| SLVT share | at most 35% of cells | 21.7% (16,990 of 78,144 cells) | `make check-vt-mix`, R17 |
-| Scan | full scan, 16 chains | 11,031 SDFH flops, chains of 689 and 690, restitched in tree order | `make scan-shift-final`, R17 |
-| Clock slew | 60 ps | 33.3 ps at most at TT over 11,031 register pins; 67.8 ps at SS and 65.0 ps at FF at tap 14's branch buffers in the project's report on the extraction | signoff `clocks`, `make clock-tree-report`, R17 |
-| Register skew | as small as the tree allows | 61.9 ps at SS, 51.6 ps at FF on the extraction; port registers 31.3 ps at SS (limit 45.5) | `make clock-tree-report`, signoff `clocks`, R17 |
-| Page macro clocks | `rclk` and `wclk` within 10 ps | 1.0 ps at most at SS and FF | `make check-macro-clock-gap`, R17 |
-| Clock trunk on M6/M7 | all trunk wire | 95.5% of 4,558 um of runs; 205 um below M6, and 262 um of via stacks to the pins | `make clock-trunk-report`, R17 |
-| Max transition | 90 ps data | met: 89.0 ps at most at SS, 78.8 ps at TT, 79.7 ps at FF; 6.5 fF against 23.0 fF of capacitance | signoff `electrical`, R17 |
-| Static drop | 2.5% per rail | 2.42% on VDD, 2.00% on VSS | signoff `ir`, R17 |
-| Power | at the workload | 62.9 mW, of which 43.1 mW in the macros | signoff `power`, R17 |
-| Detailed route | no violation | 0 after 8 of the ECO router's 10 iterations on 24 nets (R16's route: 0 after 8 of 10) | signoff `routing`, R17 |
-| DRC | no marker | none in the deck's 65 windows | signoff `drc`, R17 |
-| LVS, equivalence, RTL | pass | pass | signoff, R17 |
-| Gate-level bench | every run on both netlists | 24 of 24 | signoff `gatesim`, R17 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | signoff `mutants`, R17 |
-| Coverage | 90% lines and branches | 100% of 833 lines and 354 branches | signoff `coverage`, R17 |
-| Views | readable, matching flat timing | 4,004 arcs within 0.34 ps of flat timing at SS and FF; pins in the buffer order | `make views-check`, R17 |
+| SLVT share | at most 35% of cells | 21.9% (16,980 of 77,457 cells) | `make check-vt-mix`, R19 |
+| Scan | full scan, 16 chains | 11,031 SDFH flops, chains of 689 and 690, restitched in tree order | `make scan-shift-final`, R19 |
+| Clock slew | 60 ps | 32.8 ps at most at TT over 11,031 register pins; 55.0 ps at SS and 50.8 ps at FF at `clock_centre_0/A`, the worst tree pin, in the project's report on the extraction | signoff `clocks`, `make clock-tree-report`, R19 |
+| Register skew | as small as the tree allows | 43.4 ps at SS, 32.6 ps at FF on the extraction; port registers 18.5 ps at SS (limit 45.5) | `make clock-tree-report`, signoff `clocks`, R19 |
+| Page macro clocks | `rclk` and `wclk` within 10 ps | 0.9 ps at most at SS and FF | `make check-macro-clock-gap`, R19 |
+| Clock trunk on M6/M7 | all trunk wire | 93.4% of 4,575 um of runs; 302 um below M6, of which 104 um on tap 4's trunk net, and 270 um of via stacks to the pins | `make clock-trunk-report`, R19 |
+| Max transition | 90 ps data | met: 87.0 ps at most at SS, 83.7 ps at TT, 87.7 ps at FF; 6.4 fF against 23.0 fF of capacitance | signoff `electrical`, R19 |
+| Static drop | 2.5% per rail | 1.48% on VDD, 1.44% on VSS | signoff `ir`, R19 |
+| Power | at the workload | 62.8 mW, of which 43.1 mW in the macros | signoff `power`, R19 |
+| Detailed route | no violation | 0 after 6 of the ECO router's iterations on 64 nets (R18's route: 0 after 9 of 10) | signoff `routing`, R19 |
+| DRC | no marker | none in the deck's 65 windows | signoff `drc`, R19 |
+| LVS, equivalence, RTL | pass | pass | signoff, R19 |
+| Gate-level bench | every run on both netlists | 24 of 24 | signoff `gatesim`, R19 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | signoff `mutants`, R19 |
+| Coverage | 90% lines and branches | 100% of 833 lines and 354 branches | signoff `coverage`, R19 |
+| Views | readable, matching flat timing | 4,004 arcs within 0.34 ps (SS) and 0.27 ps (FF) of flat timing; pins in the buffer order | `make views-check`, R19 |
 
 ## Closed and open
 
@@ -79,40 +70,37 @@ the floorplan with placement regions for the selection unit and the
 encoder, the designed clock tree with its macro taps, the power grid and its
 feed, repair rounds at global route, detailed routing, the post-route ECO
 (resizing and rerouting, then flavour swaps), GDS from `make`, the hand-off
-views, the integration notes (`doc/integration.rst`) and a recorded whole
-`signoff run` that ends in SIGNOFF PASS.
+views, the integration notes (`doc/integration.rst`), a recorded whole
+`signoff run` that ends in SIGNOFF PASS, and the project's clock-tree report
+(55.0 ps at SS on R19, against 67.8 ps on the run R17 signed off before).
 
-Open, under the project's own keys in `signoff/pending` (sign-off does not
-judge them):
+Open, under the project's own key in `signoff/pending` (sign-off does not
+judge it):
 
-* the clock-tree report reads 67.8 ps at SS and 65.0 ps at FF at tap 14's
-  branch buffers in R17, against its 60 ps at every tree pin. With tap 14
-  placed at the north end of page macros 4 and 5 (R18), that report passes
-  at SS and FF on R18's final database (55.0 and 50.8 ps at
-  `clock_centre_0/A`, register skew 43.5 and 32.6 ps against R17's 61.9 and
-  51.6 ps), but R18 is not signed off;
-* the clock-trunk report finds 95.5% of the trunk runs on M6 and M7 in R17
-  (205 um below M6, mostly jogs of a few um beside branch buffers and macro
-  taps), and 93.4% in R18, where global route left tap 4's trunk net mostly
-  on M4 and M5 although it is given M6 and M7. The cause is not known.
+* the clock-trunk report finds 93.4% of the trunk runs on M6 and M7 in R19
+  (95.5% in R17). Tap 4's trunk net runs 104 of its 143 um on M4 and M5:
+  scratch global routes of the same tree database keep it on M6 and M7
+  without ORFS's `pin_access` and put it on lower layers with it, which the
+  flow runs before every global route; how pin access changes that net's
+  layer range inside the global router was not found. The other 198 um are
+  jogs of a few um on M2 to M5 beside the pins of branch buffers and macro
+  taps, made by the detailed router.
 
-Also open or thin: R18 misses sign-off on one data pin by 0.11 ps, a pin
-that the routing ECO did not touch, beside nets it routed again; a second
-pass of the net ECO on its own extraction would take it, and was not run.
-R17's VDD drop has 0.08 points of margin, with its peak at the macro tap
-beside tap 14 (DR38); R18 reads 1.48%. The macro tap stands beside its tap
-rather than toward its loads (DR36). R17's routing ECO and flavour swaps
-never touched a cell below a generate loop (the name lookup above), and its
-sign-off passed with that. The global route of the current flow reads
--15.7 ps of setup on its estimate after the new route (R18, +15.5 ps at
-sign-off).
+Also open or thin: R19 was not built from an empty `build/` in one run (see
+above). The macro tap stands beside its tap rather than toward its loads
+(DR36). The global route of the current flow reads -15.7 ps of setup on
+its estimate after the new route (R18, whose global route R19 shares;
++15.8 ps at sign-off in R19). The
+routing ECO takes pins within 3% of the slew limit because new routes of
+nearby nets moved one pin from 89.4 to 90.11 ps in R18; a larger move than
+3% would not be seen until sign-off.
 The macro gate check runs in `make -f tb/tb.mk bench` only, since
 sign-off's bench builds the package and the bench without the bound checks.
 The ECO's marker list is written by hand from a sign-off run's DRC markers,
 and sign-off's deck reads 65 of 324 windows, so markers elsewhere in the
 layout would not be seen. The ECO's stops are seen to refuse bad inputs
-made in memory from the ECO's output (`make check-eco-stops-bad`, on R17 and
-R18); of its stops, only the router marker stop has fired in a run of the
+made in memory from the ECO's output (`make check-eco-stops-bad`, on R17, R18
+and R19); of its stops, only the router marker stop has fired in a run of the
 stage itself (trial E7), and its new attempt after a pin without access
 point ran once, in E7.
 
