@@ -133,28 +133,52 @@ global router is given M6 and M7 for clock nets with no register clock pin
 (``set_routing_layers -clock M6-M7``), and the net's seven pins are all
 ``BUFx24`` pins.
 
-Three scratch global routes with the flow's settings (``grt_layers.tcl``,
-the flow's ``global_route`` arguments), each in a session of its own at 2
-to 3 threads, guides written and counted by layer for that net (guide
-boxes, the seven pins' via stacks included):
+Scratch global routes with the flow's settings (``grt_layers.tcl``, the
+flow's ``global_route`` arguments), each in a session of its own at 2 to 4
+threads, guides written and counted by layer for that net (guide boxes,
+the seven pins' via stacks included):
 
-======================================  ====  ====  ====  ====  ====  ====  ====
-Database, session                       M1    M2    M3    M4    M5    M6    M7
-======================================  ====  ====  ====  ====  ====  ====  ====
-R18's global route (``route.guide``)    7     7     7     13    12    3     0
-A: ``5_1_grt.odb``, ``pin_access``      7     7     7     13    12    3     0
-B: ``4_cts.odb``, ``pin_access``        7     10    17    14    9     5     1
-C: ``4_cts.odb``, no ``pin_access``     7     7     7     7     7     20    7
-======================================  ====  ====  ====  ====  ====  ====  ====
+==============================================  ====  ====  ====  ====  ====  ====  ====
+Database, session                               M1    M2    M3    M4    M5    M6    M7
+==============================================  ====  ====  ====  ====  ====  ====  ====
+R18's global route (``route.guide``)            7     7     7     13    12    3     0
+A: ``5_1_grt.odb``, ``pin_access``              7     7     7     13    12    3     0
+B: ``4_cts.odb``, ``pin_access``                7     10    17    14    9     5     1
+C: ``4_cts.odb``, no ``pin_access``             7     7     7     7     7     20    7
+E: ``5_1_grt.odb``, no ``pin_access``           same guides as A
+F: as E, clock nets alone                       wire guides: 5 on M4, 4 on M5, 2 on M6
+G: as F, signal layers M6 and M7                7     7     7     7     7     16    6
+==============================================  ====  ====  ====  ====  ====  ====  ====
 
-Only the pin stacks leave M6 and M7 without ``pin_access`` (C), as in the
-trial of run E8, which ran no ``pin_access``. With it, which ORFS runs
-before every global route of the flow, the net is routed on the lower
-layers from the tree stage's database on (B), so the new route after the
-repair rounds could not keep it up. The other trunk nets are not affected
-(``clock_trunk_0_net``: 13 M6 and 5 M7 guides in all four). How pin access
-changes this net's layer range inside the global router was not found.
-An incremental route of the trunk nets with the signal layers set to M6
-and M7 (a scratch session on A's database, with an iterm of each net
-disconnected and connected again) left the database's guides as they were,
-and was not pursued.
+In F every signal net was typed as ground in the scratch session, so that
+the router routed the 860 clock nets alone (it types the timer's clock nets
+as clock again); the net still took M4 and M5 on an otherwise empty grid,
+so congestion is not the cause. Only with the signal layers set to M6 and
+M7 as well (G) did it stay on them. The router therefore gives this net the
+signal layers, not the clock layers, although its seven pins are all
+``BUFx24`` inputs and outputs, as on the other trunk nets, which keep the
+clock layers (``clock_trunk_0_net``: 13 M6 and 5 M7 guides in A, B and C).
+C, the only route that kept it up, is the trial of run E8, which ran no
+``pin_access``; with the post-repair database (E) pin access makes no
+difference. Why the clock layer range does not reach this net was not
+found. An incremental route of the trunk nets with the signal layers set
+to M6 and M7 (a scratch session on A's database, with an iterm of each net
+disconnected and connected again) left the database's guides as they
+were.
+
+Change after R19
+================
+
+Global route now routes the clock nets alone on M6 and M7, as in G, in a
+session of its own after its new route (``grt_trunk_guides.tcl``, run
+from ``grt_repair.tcl``), and gives the trunk nets whose wire guides leave
+M6 and M7 (the trunk report's rule, now shared in
+``clock_trunk_nets.tcl``) those guides where they have less wire off M6 and
+M7; every other net's guides stay. Tried in a scratch session on R18's
+global route database (``5_1_grt.odb``)::
+
+    GRT trunk: 188 trunk nets, 1 with wire guides off M6 and M7
+    GRT trunk clock_trunk_1_net            wire guides off M6/M7  101.46 um, routed alone    0.00 um: taken
+
+The trunk report reads the same on R19's final database with the shared
+selection as before it (93.4% of 4,574.8 um, 172 runs off M6 and M7).

@@ -17,51 +17,13 @@ set trunk_layers {M6 M7}
 # Clock network from the port
 # ----------------------------------------------------------------------------
 
-# A net is a trunk net when every load is a buffer, an inverter or a clock
-# gate. A net with any register, macro or other load is a leaf net, and its
-# driver is a leaf buffer.
-proc passes_clock {master_name} {
-    return [regexp {^(BUF|INV|CKINV|HB|ICG)} $master_name]
-}
-
-set port [$block findBTerm $port_name]
-if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+source [file join [file dirname [info script]] clock_trunk_nets.tcl]
+set clock_nets [prc_clock_nets $block $port_name]
+if {$clock_nets eq {}} {
     puts "FAIL: no clock port $port_name"
     exit 1
 }
-
-set trunk_nets {}
-set leaf_nets  {}
-set pending    [list [$port getNet]]
-set seen       [dict create]
-while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    if {[dict exists $seen [$net getName]]} continue
-    dict set seen [$net getName] 1
-
-    set is_leaf 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[$master isBlock] || ![passes_clock [$master getName]]} {
-            set is_leaf 1
-            continue
-        }
-        # A clock gate passes the clock from CLK only.
-        if {[string match ICG* [$master getName]] && [[$iterm getMTerm] getName] ne "CLK"} {
-            set is_leaf 1
-            continue
-        }
-        foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                lappend pending [$output getNet]
-            }
-        }
-    }
-    if {$is_leaf} { lappend leaf_nets $net } else { lappend trunk_nets $net }
-}
+lassign $clock_nets trunk_nets leaf_nets
 
 # ----------------------------------------------------------------------------
 # Wire length by layer

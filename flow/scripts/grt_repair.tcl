@@ -56,6 +56,126 @@ for {set round 1} {$round <= $rounds} {incr round} {
 global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_final.rpt
 prc_grt_figures "new route"
 
+# ----------------------------------------------------------------------------
+# Trunk nets off M6 and M7
+# ----------------------------------------------------------------------------
+
+# set_routing_layers -clock M6-M7 holds the clock nets with no register
+# clock pin, and yet the route above put tap 4's trunk net on M4 and M5 for
+# 101 of its 143 um in runs R18 and R19. Scratch routes of the same
+# database put it there with and without pin access, and with the clock
+# nets routed alone; with the signal layers set to M6 and M7 as well, it
+# stays on them (runs/r09_release.rst). The router gives that net the signal
+# layers, for a reason not found. The trunk nets (the trunk report's rule,
+# clock_trunk_nets.tcl) whose wire guides leave M6 and M7 are therefore
+# routed again with the clock nets alone on M6 and M7, in a session of its
+# own (grt_trunk_guides.tcl), and take those guides where they have less
+# wire off M6 and M7. The other nets' guides stay, and the signal wire on M6
+# and M7 (21% and 4% of their capacity in R18) is not seen by that route.
+# Guides are boxes of whole gcells; a wire guide's length is its long side
+# less its short side, and via guides count nothing.
+source $::env(PRC_SCRIPTS)/clock_trunk_nets.tcl
+
+proc prc_low_guide_length {net} {
+    set length 0
+    foreach guide [$net getGuides] {
+        set layer [[$guide getLayer] getName]
+        if {$layer in {M6 M7} || $layer ne [[$guide getViaLayer] getName]} continue
+        set box [$guide getBox]
+        incr length [expr {max([$box dx], [$box dy]) - min([$box dx], [$box dy])}]
+    }
+    return $length
+}
+
+# Replaces a net's guides by a list of {layer via_layer x0 y0 x1 y1 term jumper}
+proc prc_set_guides {net boxes} {
+    set tech [ord::get_db_tech]
+    foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
+    foreach box $boxes {
+        lassign $box layer via_layer x0 y0 x1 y1 term jumper
+        set rect [odb::Rect]
+        $rect init $x0 $y0 $x1 $y1
+        set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via_layer] $rect 0]
+        $guide setIsConnectedToTerm $term
+        $guide setIsJumper $jumper
+    }
+}
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set clock_nets [prc_clock_nets $block clk]
+if {$clock_nets eq {}} {
+    puts "FAIL: GRT trunk: no clock port clk"
+    exit 1
+}
+set low_nets {}
+foreach net [lindex $clock_nets 0] {
+    set length [prc_low_guide_length $net]
+    if {$length > 0} { lappend low_nets [list $net $length] }
+}
+puts "GRT trunk: [llength [lindex $clock_nets 0]] trunk nets, [llength $low_nets] with wire guides off M6 and M7"
+
+if {[llength $low_nets]} {
+    set work  $::env(RESULTS_DIR)/5_1_grt_trunk
+    file mkdir $work
+    set names [open $work/nets.txt w]
+    foreach entry $low_nets { puts $names [[lindex $entry 0] getName] }
+    close $names
+    file delete -force $work/guides.txt
+    write_db $::env(RESULTS_DIR)/5_1_grt_trunk_in.odb
+    set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+    set log $::env(LOG_DIR)/5_1_grt_trunk_guides.log
+    set status [catch {
+        exec env PRC_TRUNK_GUIDES_ODB=5_1_grt_trunk_in.odb PRC_TRUNK_GUIDES_NETS=$work/nets.txt \
+            PRC_TRUNK_GUIDES_OUT=$work/guides.txt \
+            $openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit \
+            $::env(PRC_SCRIPTS)/grt_trunk_guides.tcl > $log 2>@1
+    } message]
+    file delete -force $::env(RESULTS_DIR)/5_1_grt_trunk_in.odb
+    if {$status != 0 || ![file isfile $work/guides.txt]} {
+        puts "FAIL: GRT trunk: the route of the clock nets alone stopped ($log): $message"
+        exit 1
+    }
+
+    set guides [dict create]
+    set handle [open $work/guides.txt]
+    while {[gets $handle line] >= 0} {
+        if {[llength $line] != 9} {
+            close $handle
+            puts "FAIL: GRT trunk: unparsed line in $work/guides.txt: $line"
+            exit 1
+        }
+        dict lappend guides [lindex $line 0] [lrange $line 1 end]
+    }
+    close $handle
+
+    foreach entry $low_nets {
+        lassign $entry net before
+        set name [$net getName]
+        if {![dict exists $guides $name]} {
+            puts "FAIL: GRT trunk: no guides for $name from the route of the clock nets alone"
+            exit 1
+        }
+        set old {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend old [list [[$guide getLayer] getName] [[$guide getViaLayer] getName] \
+                [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                [$guide isConnectedToTerm] [$guide isJumper]]
+        }
+        prc_set_guides $net [dict get $guides $name]
+        set after [prc_low_guide_length $net]
+        if {$after < $before} {
+            set verdict taken
+        } else {
+            prc_set_guides $net $old
+            set verdict kept
+        }
+        puts [format "GRT trunk %-28s wire guides off M6/M7 %7.2f um, routed alone %7.2f um: %s" \
+            $name [expr {double($before) / $dbu}] [expr {double($after) / $dbu}] $verdict]
+    }
+}
+
 # Detailed routing reads the guides from the database; the guide file is
 # written again so that it matches them.
 write_guides $::env(RESULTS_DIR)/route.guide

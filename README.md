@@ -25,7 +25,9 @@ finishing. One of the project's own reports remains open on R19: the
 clock-trunk report finds trunk wire below M6. Timing through the macros,
 power and drop rest on the macros' typical-only Liberty and are estimates.
 
-`make` at the current commit runs R19's flow.
+`make` at the current commit runs R19's flow with one change at global
+route: trunk nets whose guides leave M6 and M7 take guides from the clock
+nets routed alone on those layers (see below).
 
 ## Targets and results
 
@@ -79,12 +81,14 @@ judge it):
 
 * the clock-trunk report finds 93.4% of the trunk runs on M6 and M7 in R19
   (95.5% in R17). Tap 4's trunk net runs 104 of its 143 um on M4 and M5:
-  scratch global routes of the same tree database keep it on M6 and M7
-  without ORFS's `pin_access` and put it on lower layers with it, which the
-  flow runs before every global route; how pin access changes that net's
-  layer range inside the global router was not found. The other 198 um are
-  jogs of a few um on M2 to M5 beside the pins of branch buffers and macro
-  taps, made by the detailed router.
+  scratch global routes show the router giving that net the signal layers
+  rather than the clock layers, even with the clock nets routed alone, for a
+  reason not found. Global route now takes the guides of such trunk nets
+  from the clock nets routed alone on M6 and M7 (101 um of guides off M6 and
+  M7 down to none in a scratch session on R18's database); that change has
+  not been through routing and sign-off. The other 198 um are jogs of a few
+  um on M2 to M5 beside the pins of branch buffers and macro taps, made by
+  the detailed router.
 
 Also open or thin: R19 was not built from an empty `build/` in one run (see
 above). The macro tap stands beside its tap rather than toward its loads
