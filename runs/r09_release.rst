@@ -3,7 +3,7 @@
 .. ============================================================================
 
 ###############################################################
-R19: Slew selection margin in the routing ECO, signed off
+R19, R20: Slew selection margin in the routing ECO, signed off
 ###############################################################
 
 R18 failed sign-off on one pin, ``u_encoder/data[86]$_DFF_P_/D`` at
@@ -122,6 +122,25 @@ every ``-bad`` case of these checks         refused its bad input
 ``make check-eco-markers-bad``              refused the metal rule
 ``make check-eco-stops-bad``                every stop refused its bad input
 ==========================================  ========================================================
+
+R20: clean rebuild
+==================
+
+R20 is ``make final`` in a fresh clone of commit a3de9cd with an empty
+``build/`` at the flow's 8 threads, then ``make signoff SIGNOFF_JOBS=6
+SIGNOFF_ARGS=--record``: 130 minutes to GDS (synthesis to global route in
+about 54, detailed route 43, the ECO and finishing 33), beside other runs,
+and 31 minutes of sign-off::
+
+    SIGNOFF PASS prc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Its global route read the same figures as R18's at every round, its final
+netlist (``6_final.v``) and DEF (``6_final.def``) are byte for byte R19's,
+and its ``runs/signoff.csv`` and every figure of sign-off's
+``report.json`` equal R19's but the bench's run time. R19's stages, run
+at other thread counts (the tree at 5, the routes at 9, the ECO at 7) and
+from R16's placement, thus give what a clean ``make`` at a3de9cd gives.
+The own checks were not run again on R20.
 
 Trunk net of tap 4 at global route
 ==================================

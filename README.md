@@ -14,14 +14,12 @@ The design is **signed off** as run R19: `make signoff SIGNOFF_ARGS=--record`
 at commit a3de9cd ended in SIGNOFF PASS with 27 checks passed
 (`runs/r09_release.rst`, `runs/signoff.csv`). Its build folder has no locked
 limits beside it, so the lock check was not applicable there; `signoff run
---only lock` in the development checkout at that commit passes. R19 was
-not built in one go from an empty `build/`: its placement is run R16's
-(clean checkout of commit f64766c, empty `build/`), its clock tree stage is
-trial E8's (commit 20d52e5 with the tree script of 921ac3f), its global and
-detailed routes are run R18's (commit 4d34664), and its routing ECO and
-finishing ran at a3de9cd; at each step the stages' input hashes were those
-of the commit named, so that `make` at a3de9cd reran only the ECO and
-finishing. One of the project's own reports remains open on R19: the
+--only lock` in the development checkout at that commit passes. R19 ran
+the routing ECO and finishing at a3de9cd on run R18's routed database;
+run R20, a clean `make` of commit a3de9cd from an empty `build/` followed
+by `make signoff SIGNOFF_ARGS=--record`, also ended in SIGNOFF PASS, with a
+final netlist and DEF byte for byte R19's and the same sign-off figures.
+One of the project's own reports remains open on R19: the
 clock-trunk report finds trunk wire below M6. Timing through the macros,
 power and drop rest on the macros' typical-only Liberty and are estimates.
 
@@ -90,8 +88,7 @@ judge it):
   um on M2 to M5 beside the pins of branch buffers and macro taps, made by
   the detailed router.
 
-Also open or thin: R19 was not built from an empty `build/` in one run (see
-above). The macro tap stands beside its tap rather than toward its loads
+Also open or thin: the own checks ran on R19, not again on R20. The macro tap stands beside its tap rather than toward its loads
 (DR36). The global route of the current flow reads -15.7 ps of setup on
 its estimate after the new route (R18, whose global route R19 shares;
 +15.8 ps at sign-off in R19). The
