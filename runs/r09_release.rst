@@ -1,10 +1,10 @@
 .. ============================================================================
-.. r09_release.rst              Slew selection margin in the routing ECO
+.. r09_release.rst              Slew selection in the ECO, trunk guides, release
 .. ============================================================================
 
-###############################################################
-R19, R20: Slew selection margin in the routing ECO, signed off
-###############################################################
+########################################################################
+R19 to R21: Slew selection margin in the ECO, trunk guides, signed off
+########################################################################
 
 R18 failed sign-off on one pin, ``u_encoder/data[86]$_DFF_P_/D`` at
 90.11 ps against 90 ps at SS, with every other check passing. R19 runs the
@@ -201,3 +201,78 @@ global route database (``5_1_grt.odb``)::
 
 The trunk report reads the same on R19's final database with the shared
 selection as before it (93.4% of 4,574.8 um, 172 runs off M6 and M7).
+
+R21: trunk nets from the clock nets routed alone, signed off
+=============================================================
+
+R21 copies R19's build folder and runs ``make final`` at commit 767e435 at
+7 threads. Its tree stage database (``4_cts.odb``) is byte for byte the one
+of the clean rebuild R20, so that only global route and what follows ran
+again: global route 29 minutes, detailed route 47, the ECO 27 and
+finishing 7 (109 minutes, beside R20's sign-off and CI).
+
+Global route's rounds and new route read as in R18 to R20, and the new step
+then took the clock nets' route for one trunk net::
+
+    GRT repair new route setup   -15.73 ps (15 endpoints)  hold     4.82 ps (0 endpoints)  slew misses 37  cap misses 0
+    GRT trunk: 188 trunk nets, 1 with wire guides off M6 and M7
+    GRT trunk clock_trunk_1_net            wire guides off M6/M7  101.46 um, routed alone    0.00 um: taken
+
+The detailed router ended at no violation after 7 passes (R18 to R20: 9).
+The net ECO listed 82 pins at or over 87.3 ps (60 over 90 ps), resized 32
+drivers and routed 60 nets again to no router marker; the flavour swaps
+found no pin over the limit and swapped 155 cells for setup::
+
+    ECO net start    setup    -0.59 ps (2 endpoints)  hold     0.79 ps (0 endpoints)  slew misses 60  cap misses 0
+    ECO end          setup    15.60 ps (0 endpoints)  hold     0.79 ps (0 endpoints)  slew misses 0  cap misses 0
+
+``make signoff SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record`` at 767e435 (22
+minutes)::
+
+    SIGNOFF PASS prc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+==============================  =======================  =======================
+Sign-off figure                 R19 (= R20)              R21
+==============================  =======================  =======================
+setup, SS                       +15.8 ps                 +15.8 ps
+setup, TT / FF                  +165.4 / +224.6 ps       +164.2 / +223.7 ps
+hold, SS / TT / FF              +25.2 / +13.4 / +6.7 ps  +24.7 / +13.2 / +6.7 ps
+data slew, SS / TT / FF         87.0 / 83.7 / 87.7 ps    87.2 / 81.2 / 82.6 ps
+capacitance, SS                 6.4 fF                   6.4 fF (limit 23.0)
+clock slew, TT                  32.8 ps                  33.0 ps
+port register skew, SS          18.5 ps                  19.3 ps
+static drop, VDD / VSS          1.48 / 1.44%             1.48 / 1.44%
+power, TT, workload             62.85 mW                 62.84 mW
+placed cells                    77,457                   77,457
+wire length                     604.1 mm                 604.1 mm
+DRC, routing, LVS, IR           pass                     pass
+==============================  =======================  =======================
+
+R21's worst setup path at SS ends at a page macro's write mask pin
+(``u_ingress/written[4]`` to ``g_segment[7]``'s ``wmask_in[16]``), so its
+slack rests on the macros' typical-only Liberty and is an estimate; at TT
+and FF the worst path is ``egr_ready`` to the egress data register. Hold
+at FF is worst from ``u_page_buffer/macro_line[470]`` to ``line[470]``, as
+in R19.
+
+Own checks on R21's final database at 767e435, run beside its sign-off: the
+views (4,004 arcs within 0.34 ps at SS and 0.27 ps at FF of flat timing,
+pins in the buffer order), the macro clock gap (0.9 ps), the Vt mix (SLVT
+21.97% of 77,457 cells), the power sources, scan shift (16 chains of 689
+and 690 flops) and four-state simulation on the final netlist, the
+floorplan, the derates, the clock-tree report (55.9 ps at SS and 51.8 ps at
+FF at ``clock_centre_0/A``, register skew 43.5 and 32.6 ps) and every
+failing case passed, and the ECO's stops refused their bad inputs. The
+trunk report still fails::
+
+    Trunk runs on M6/M7: 95.8% of 4554.38 um
+    Via stacks below M6 within 0.5 um of a pin: 278.44 um
+    Clock trunk check: FAIL (166 trunk wires off M6/M7)
+
+Tap 4's trunk net now runs 98.6% of its 130.9 um on M6 and M7. The 192.9
+um off M6 and M7 (16.3 um on M2, 122.8 on M3, 25.6 on M4, 28.2 on M5) are
+166 runs of at most 7.5 um, 136 of them on branch nets, near the pins of
+branch buffers, macro taps and clock gates but more than 0.5 um (the
+report's halo for a via stack) from any pin of their net. They are the
+detailed router's: after global route no trunk net had a wire guide off M6
+and M7.

@@ -43,6 +43,7 @@ E8    detail rte   b9e4689   n/r        n/r      n/r       n/r       0      n/r 
 R18   GDS          b9e4689   +15.5      0        +6.7      0         0      n/r         77,457   r08_taps
 R19   GDS          b9e4689   +15.8      0        +6.7      0         0      n/r         77,457   r09_release
 R20   GDS          b9e4689   +15.8      0        +6.7      0         0      n/r         77,457   r09_release
+R21   GDS          b9e4689   +15.8      0        +6.7      0         0      n/r         77,457   r09_release
 ====  ===========  ========  =========  =======  ========  ========  =====  ==========  =======  ====================
 
 Hold is the worst slack at FF in ps. DRC counts the router's violations; two
@@ -66,7 +67,10 @@ finishing at commit 4d34664; its sign-off failed on one pin's slew. R19's
 figures are sign-off's, from R18's routed database with the ECO and
 finishing at commit a3de9cd; it is signed off. R20 is a clean rebuild of
 commit a3de9cd from an empty build folder, with the same final netlist,
-layout and sign-off figures as R19. Three asterisks mark the
+layout and sign-off figures as R19. R21's figures are sign-off's, from R19's
+tree stage database (byte for byte R20's) with global route onward at commit
+767e435, which takes the trunk nets' guides from the clock nets routed
+alone; it is signed off. Three asterisks mark the
 flow's own figure on the extracted route, with both corners in one session. Area at placement counts standard cells and macros. An asterisk marks the
 routing overflow that global placement estimates (share of congested tiles),
 not a global-route result. "n/r" marks a figure that was not kept.

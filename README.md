@@ -8,55 +8,54 @@ greedily, and streams the page out recompressed on a 256-bit egress. It is
 built flat in ASAP7 for 1.1 GHz at SS, 0.63 V, 100 C with the ten-year aging
 derate, with 19 kit SRAM macros on an L-shaped outline.
 
-![Routed layout, run R19: lanes blue, selection orange, page buffer green, host write purple, encoder brown, egress pink, candidates cyan, ingress olive, macros grey](runs/prc_routed.png)
+![Routed layout, run R21: lanes blue, selection orange, page buffer green, host write purple, encoder brown, egress pink, candidates cyan, ingress olive, macros grey](runs/prc_routed.png)
 
-The design is **signed off** as run R19: `make signoff SIGNOFF_ARGS=--record`
-at commit a3de9cd ended in SIGNOFF PASS with 27 checks passed
+The design is **signed off** as run R21: `make signoff SIGNOFF_ARGS=--record`
+at commit 767e435 ended in SIGNOFF PASS with 27 checks passed
 (`runs/r09_release.rst`, `runs/signoff.csv`). Its build folder has no locked
 limits beside it, so the lock check was not applicable there; `signoff run
---only lock` in the development checkout at that commit passes. R19 ran
-the routing ECO and finishing at a3de9cd on run R18's routed database;
-run R20, a clean `make` of commit a3de9cd from an empty `build/` followed
-by `make signoff SIGNOFF_ARGS=--record`, also ended in SIGNOFF PASS, with a
-final netlist and DEF byte for byte R19's and the same sign-off figures.
-One of the project's own reports remains open on R19: the
-clock-trunk report finds trunk wire below M6. Timing through the macros,
-power and drop rest on the macros' typical-only Liberty and are estimates.
+--only lock` in the development checkout passes. R21 ran global route,
+detailed route, the routing ECO and finishing at 767e435 on the tree stage
+database of run R19, which is byte for byte that of run R20: a clean `make`
+of commit a3de9cd (the flow before the global route change of 767e435) from
+an empty `build/`, whose `make signoff SIGNOFF_ARGS=--record` also ended in
+SIGNOFF PASS, with a final netlist and DEF byte for byte R19's. One of the
+project's own reports remains open on R21: the clock-trunk report finds
+trunk wire below M6. Timing through the macros, power and drop rest on the
+macros' typical-only Liberty and are estimates.
 
-`make` at the current commit runs R19's flow with one change at global
-route: trunk nets whose guides leave M6 and M7 take guides from the clock
-nets routed alone on those layers (see below).
+`make` at the current commit runs R21's flow.
 
 ## Targets and results
 
 The targets of the specification are listed below against the results of
-R19 (`runs/r09_release.rst`, `runs/signoff.csv`), whose sign-off, views and
-own checks ran at commit a3de9cd.
+R21 (`runs/r09_release.rst`, `runs/signoff.csv`), whose flow, sign-off,
+views and own checks ran at commit 767e435.
 
 | Target | Specification | Result | Source, run and commit |
 |---|---|---|---|
-| Clock at SS, aged | 909 ps | met: +15.8 ps (`u_egress/data_phase` to the encoder's data register); +165.4 ps at TT, +224.6 ps at FF | signoff `slack`, R19 |
-| Hold, every corner | no violation | met: +25.2 ps at SS, +13.4 ps at TT, +6.7 ps at FF | signoff `slack`, R19 |
-| Page cycles, 8 lanes | at most 1,300 | 1,157 (`+test=workload +seed=1`) | signoff `bench`, R19 |
-| Cells | about 50,000 planned | 58,678 synthesized; 77,457 placed, without fill and taps | signoff `size`, `placement`, R19 |
-| Outline | die at most 29,860 um2, L with the notch at the northeast | 172.8 x 172.8 um, 29,860 um2, notch from (103.68, 95.04) | signoff `goals`, R19 |
+| Clock at SS, aged | 909 ps | met: +15.8 ps (`u_ingress/written[4]` to page macro 7's write mask, an estimate through the macro's typical-only view); +164.2 ps at TT, +223.7 ps at FF | signoff `slack`, R21 |
+| Hold, every corner | no violation | met: +24.7 ps at SS, +13.2 ps at TT, +6.7 ps at FF | signoff `slack`, R21 |
+| Page cycles, 8 lanes | at most 1,300 | 1,157 (`+test=workload +seed=1`) | signoff `bench`, R21 |
+| Cells | about 50,000 planned | 58,678 synthesized; 77,457 placed, without fill and taps | signoff `size`, `placement`, R21 |
+| Outline | die at most 29,860 um2, L with the notch at the northeast | 172.8 x 172.8 um, 29,860 um2, notch from (103.68, 95.04) | signoff `goals`, R21 |
 | Utilization | 50% at the outline | 59.5% of the L core (sign-off reads the bounding box: 48.6%) | signoff `placement`, R16 (same placement) |
-| SLVT share | at most 35% of cells | 21.9% (16,980 of 77,457 cells) | `make check-vt-mix`, R19 |
-| Scan | full scan, 16 chains | 11,031 SDFH flops, chains of 689 and 690, restitched in tree order | `make scan-shift-final`, R19 |
-| Clock slew | 60 ps | 32.8 ps at most at TT over 11,031 register pins; 55.0 ps at SS and 50.8 ps at FF at `clock_centre_0/A`, the worst tree pin, in the project's report on the extraction | signoff `clocks`, `make clock-tree-report`, R19 |
-| Register skew | as small as the tree allows | 43.4 ps at SS, 32.6 ps at FF on the extraction; port registers 18.5 ps at SS (limit 45.5) | `make clock-tree-report`, signoff `clocks`, R19 |
-| Page macro clocks | `rclk` and `wclk` within 10 ps | 0.9 ps at most at SS and FF | `make check-macro-clock-gap`, R19 |
-| Clock trunk on M6/M7 | all trunk wire | 93.4% of 4,575 um of runs; 302 um below M6, of which 104 um on tap 4's trunk net, and 270 um of via stacks to the pins | `make clock-trunk-report`, R19 |
-| Max transition | 90 ps data | met: 87.0 ps at most at SS, 83.7 ps at TT, 87.7 ps at FF; 6.4 fF against 23.0 fF of capacitance | signoff `electrical`, R19 |
-| Static drop | 2.5% per rail | 1.48% on VDD, 1.44% on VSS | signoff `ir`, R19 |
-| Power | at the workload | 62.8 mW, of which 43.1 mW in the macros | signoff `power`, R19 |
-| Detailed route | no violation | 0 after 6 of the ECO router's iterations on 64 nets (R18's route: 0 after 9 of 10) | signoff `routing`, R19 |
-| DRC | no marker | none in the deck's 65 windows | signoff `drc`, R19 |
-| LVS, equivalence, RTL | pass | pass | signoff, R19 |
-| Gate-level bench | every run on both netlists | 24 of 24 | signoff `gatesim`, R19 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | signoff `mutants`, R19 |
-| Coverage | 90% lines and branches | 100% of 833 lines and 354 branches | signoff `coverage`, R19 |
-| Views | readable, matching flat timing | 4,004 arcs within 0.34 ps (SS) and 0.27 ps (FF) of flat timing; pins in the buffer order | `make views-check`, R19 |
+| SLVT share | at most 35% of cells | 22.0% (17,020 of 77,457 cells) | `make check-vt-mix`, R21 |
+| Scan | full scan, 16 chains | 11,031 SDFH flops, chains of 689 and 690, restitched in tree order | `make scan-shift-final`, R21 |
+| Clock slew | 60 ps | 33.0 ps at most at TT over 11,031 register pins; 55.9 ps at SS and 51.8 ps at FF at `clock_centre_0/A`, the worst tree pin, in the project's report on the extraction | signoff `clocks`, `make clock-tree-report`, R21 |
+| Register skew | as small as the tree allows | 43.5 ps at SS, 32.6 ps at FF on the extraction; port registers 19.3 ps at SS (limit 45.5) | `make clock-tree-report`, signoff `clocks`, R21 |
+| Page macro clocks | `rclk` and `wclk` within 10 ps | 0.9 ps at most at SS and FF | `make check-macro-clock-gap`, R21 |
+| Clock trunk on M6/M7 | all trunk wire | 95.8% of 4,554 um of runs; 193 um below M6 in 166 runs of at most 7.5 um, and 278 um of via stacks to the pins | `make clock-trunk-report`, R21 |
+| Max transition | 90 ps data | met: 87.2 ps at most at SS, 81.2 ps at TT, 82.6 ps at FF; 6.4 fF against 23.0 fF of capacitance | signoff `electrical`, R21 |
+| Static drop | 2.5% per rail | 1.48% on VDD, 1.44% on VSS | signoff `ir`, R21 |
+| Power | at the workload | 62.8 mW, of which 43.1 mW in the macros | signoff `power`, R21 |
+| Detailed route | no violation | 0 after 7 of 10 passes; the ECO router 0 after 6 iterations on 60 nets | signoff `routing`, R21 |
+| DRC | no marker | none in the deck's 65 windows | signoff `drc`, R21 |
+| LVS, equivalence, RTL | pass | pass | signoff, R21 |
+| Gate-level bench | every run on both netlists | 24 of 24 | signoff `gatesim`, R21 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | signoff `mutants`, R21 |
+| Coverage | 90% lines and branches | 100% of 833 lines and 354 branches | signoff `coverage`, R21 |
+| Views | readable, matching flat timing | 4,004 arcs within 0.34 ps (SS) and 0.27 ps (FF) of flat timing; pins in the buffer order | `make views-check`, R21 |
 
 ## Closed and open
 
@@ -72,26 +71,30 @@ feed, repair rounds at global route, detailed routing, the post-route ECO
 (resizing and rerouting, then flavour swaps), GDS from `make`, the hand-off
 views, the integration notes (`doc/integration.rst`), a recorded whole
 `signoff run` that ends in SIGNOFF PASS, and the project's clock-tree report
-(55.0 ps at SS on R19, against 67.8 ps on the run R17 signed off before).
+(55.9 ps at SS on R21, against 67.8 ps on the run R17 signed off before).
 
 Open, under the project's own key in `signoff/pending` (sign-off does not
 judge it):
 
-* the clock-trunk report finds 93.4% of the trunk runs on M6 and M7 in R19
-  (95.5% in R17). Tap 4's trunk net runs 104 of its 143 um on M4 and M5:
-  scratch global routes show the router giving that net the signal layers
-  rather than the clock layers, even with the clock nets routed alone, for a
-  reason not found. Global route now takes the guides of such trunk nets
-  from the clock nets routed alone on M6 and M7 (101 um of guides off M6 and
-  M7 down to none in a scratch session on R18's database); that change has
-  not been through routing and sign-off. The other 198 um are jogs of a few
-  um on M2 to M5 beside the pins of branch buffers and macro taps, made by
-  the detailed router.
+* the clock-trunk report finds 95.8% of the trunk runs on M6 and M7 in R21
+  (95.5% in R17, 93.4% in R19). The 193 um below M6 are 166 runs of at most
+  7.5 um near the pins of branch buffers, macro taps and clock gates, made
+  by the detailed router: after global route no trunk net has a wire guide
+  off M6 and M7. In R18 and R19, tap 4's trunk net ran 104 of its 143 um on
+  M4 and M5, since the global router gave it the signal layers rather than
+  the clock layers, for a reason not found; global route now takes the
+  guides of such nets from the clock nets routed alone on M6 and M7 (R21:
+  98.6% of that net on M6 and M7).
 
-Also open or thin: the own checks ran on R19, not again on R20. The macro tap stands beside its tap rather than toward its loads
+Also open or thin: R21 itself was not built from an empty `build/` (its
+tree stage database is the clean build's, above), and the own checks ran on
+R19 and R21, not on R20. R21's worst setup path at SS ends at a macro pin,
+where timing is an estimate. The clock nets routed alone for the trunk
+nets' guides do not see the signal wire on M6 and M7 (21% and 4% of their
+capacity). The macro tap stands beside its tap rather than toward its loads
 (DR36). The global route of the current flow reads -15.7 ps of setup on
-its estimate after the new route (R18, whose global route R19 shares;
-+15.8 ps at sign-off in R19). The
+its estimate after the new route (R18 to R21; +15.8 ps at sign-off in
+R21). The
 routing ECO takes pins within 3% of the slew limit because new routes of
 nearby nets moved one pin from 89.4 to 90.11 ps in R18; a larger move than
 3% would not be seen until sign-off.
@@ -100,8 +103,8 @@ sign-off's bench builds the package and the bench without the bound checks.
 The ECO's marker list is written by hand from a sign-off run's DRC markers,
 and sign-off's deck reads 65 of 324 windows, so markers elsewhere in the
 layout would not be seen. The ECO's stops are seen to refuse bad inputs
-made in memory from the ECO's output (`make check-eco-stops-bad`, on R17, R18
-and R19); of its stops, only the router marker stop has fired in a run of the
+made in memory from the ECO's output (`make check-eco-stops-bad`, on R17 to R19
+and R21); of its stops, only the router marker stop has fired in a run of the
 stage itself (trial E7), and its new attempt after a pin without access
 point ran once, in E7.
 
@@ -114,7 +117,7 @@ The test command, which CI runs, is
 It calls `make ci`, which runs `signoff run --only lock,design,bench,mutants,coverage`
 beside synthesis and placement, then `signoff run --early` on the placed
 database and the floorplan and scan check with its failing case. From a fresh
-clone with an empty HOME it took 14.2 minutes at commit 7c7e893 (14.1 at e13e985) with the 8
+clone with an empty HOME it took 14.8 minutes at commit 767e435 (14.2 at 7c7e893, 14.1 at e13e985) with the 8
 flow threads and 7 sign-off jobs that `.ci/run` sets (15.9 at 6fe540d, 15.3 at 22293a2), and 16.9 minutes at
 commit 32e3cc0 with 3 and 2 beside a 10-thread flow run (32 minutes at
 commit 85a1f37, before the two halves ran side by side).
