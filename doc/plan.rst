@@ -914,9 +914,19 @@ Global route is given M6 and M7 for the clock nets above the leaf drivers
 repair round do not keep them: in trial E8 the trunk net of tap 4 came out
 of them with 120 of its 155 um on M2 to M5, where a new route of the tree
 stage's database alone had kept it on M6 and M7. After the last round every
-net is therefore routed again from scratch. In run E9 that new route still
-left the same net with 27.8% of its 143 um on M6 and M7, on a shorter path,
-so the layer range is not held for every net, and the cause is not known.
+net is therefore routed again from scratch. In runs R18 and R19 that new
+route still left the same net with 27.8% of its 143 um on M6 and M7, on a
+shorter path. Scratch routes of the same database put it there with and
+without pin access, and with the clock nets routed alone on an otherwise
+empty grid; only with the signal layers set to M6 and M7 as well did it stay
+on them. The router thus gives that net the signal layers, for a reason not
+found. After the new route, every trunk net (the report's rule) whose wire
+guides leave M6 and M7 therefore takes its guides from a route of the clock
+nets alone on M6 and M7, run in a session of its own, where they have less
+wire off those layers (``grt_trunk_guides.tcl``). That route does not see
+the signal wire on M6 and M7, 21% and 4% of their capacity. In run R21 it
+took tap 4's trunk net to 98.6% on M6 and M7, and the report read 95.8%,
+the rest being the router's jogs near pins.
 
 =============
 8. Power grid
