@@ -91,7 +91,9 @@ tree stage database is the clean build's, above), and the own checks ran on
 R19 and R21, not on R20. R21's worst setup path at SS ends at a macro pin,
 where timing is an estimate. The clock nets routed alone for the trunk
 nets' guides do not see the signal wire on M6 and M7 (21% and 4% of their
-capacity). The macro tap stands beside its tap rather than toward its loads
+capacity), and the step's stop for a listed net that comes back unrouted
+was seen refusing a signal net listed as a trunk net in a scratch session
+only, with no make target of its own. The macro tap stands beside its tap rather than toward its loads
 (DR36). The global route of the current flow reads -15.7 ps of setup on
 its estimate after the new route (R18 to R21; +15.8 ps at sign-off in
 R21). The
