@@ -214,6 +214,37 @@ check-eco-stops-bad:
 	    $(PRC_WORK)/checks/eco_stops_bad.log
 	@echo "check-eco-stops-bad: every stop of the ECO stages refused its bad input"
 
+# The global route's trunk step (grt_trunk_guides.tcl, run by grt_repair.tcl)
+# on the global route database, with three net lists from
+# tests/cases/trunk_guides_bad: tap 4's trunk net alone must give wire guides
+# on M6 and M7 only (its via guides at the pins go down to M1); with
+# a signal net (scan_en), which the clock-only route leaves out, and with a
+# net that does not exist, the script must stop.
+PRC_TRUNK_GUIDES_CASES := $(PRC_REPO)/tests/cases/trunk_guides_bad
+PRC_TRUNK_GUIDES_CHECK  = env PRC_TRUNK_GUIDES_ODB=5_1_grt.odb PRC_TRUNK_GUIDES_NETS=$(PRC_TRUNK_GUIDES_CASES)/$(1).txt \
+	    PRC_TRUNK_GUIDES_OUT=$(PRC_WORK)/checks/trunk_guides_$(1).txt \
+	    $(PRC_ORFS) run RUN_SCRIPT=$(PRC_FLOW_SRC)/scripts/grt_trunk_guides.tcl RUN_LOG_NAME_STEM=5_1_trunk_guides_$(1) \
+	    > $(PRC_WORK)/checks/trunk_guides_$(1).log 2>&1
+
+check-trunk-guides-bad:
+	@mkdir -p $(PRC_WORK)/checks
+	@test -s $(PRC_RESULTS)/5_1_grt.odb || { echo "FAIL: check-trunk-guides-bad: no $(PRC_RESULTS)/5_1_grt.odb; run make grt first"; exit 1; }
+	rm -f $(PRC_WORK)/checks/trunk_guides_*.txt
+	$(call PRC_TRUNK_GUIDES_CHECK,trunk_net) \
+	    || { tail -5 $(PRC_WORK)/checks/trunk_guides_trunk_net.log; echo "FAIL: check-trunk-guides-bad: the trunk net alone was refused"; exit 1; }
+	grep -q '^grt-trunk-guides: guides of 1 nets written' $(PRC_WORK)/checks/trunk_guides_trunk_net.log
+	awk 'NF != 9 || $$1 != "clock_trunk_1_net" { bad = 1 } $$2 == $$3 && $$2 != "M6" && $$2 != "M7" { bad = 1 } \
+	    $$2 == $$3 && ($$2 == "M6" || $$2 == "M7") { wire++ } END { exit bad || wire == 0 }' \
+	    $(PRC_WORK)/checks/trunk_guides_trunk_net.txt \
+	    || { echo "FAIL: check-trunk-guides-bad: the trunk net's wire guides are not all on M6 and M7"; exit 1; }
+	! $(call PRC_TRUNK_GUIDES_CHECK,signal_net) \
+	    || { echo "FAIL: check-trunk-guides-bad: a signal net listed as a trunk net was passed"; exit 1; }
+	grep -q '^FAIL: grt-trunk-guides: net scan_en has no guide$$' $(PRC_WORK)/checks/trunk_guides_signal_net.log
+	! $(call PRC_TRUNK_GUIDES_CHECK,missing_net) \
+	    || { echo "FAIL: check-trunk-guides-bad: a missing net was passed"; exit 1; }
+	grep -q '^FAIL: grt-trunk-guides: no net no_such_net$$' $(PRC_WORK)/checks/trunk_guides_missing_net.log
+	@echo "check-trunk-guides-bad: the trunk net alone gave wire guides on M6 and M7 only; a signal net and a missing net were refused"
+
 # Stubs of the fakeram and fakeregfile macros are empty, so the GDS merge
 # allows them (GDS_ALLOW_EMPTY in config.mk).
 $(PRC_RESULTS)/6_final.gds: $(PRC_STAMPS)/final.sha $(PRC_RESULTS)/5_route.odb
@@ -221,7 +252,7 @@ $(PRC_RESULTS)/6_final.gds: $(PRC_STAMPS)/final.sha $(PRC_RESULTS)/5_route.odb
 	$(PRC_ORFS) do-finish
 	$(PRC_ORFS) do-gds
 
-.PHONY: synth floorplan place cts grt route final check-eco-markers-bad check-eco-stops-bad
+.PHONY: synth floorplan place cts grt route final check-eco-markers-bad check-eco-stops-bad check-trunk-guides-bad
 synth: $(PRC_RESULTS)/1_synth.odb
 floorplan: $(PRC_RESULTS)/2_floorplan.odb
 place: $(PRC_RESULTS)/3_place.odb

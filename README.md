@@ -91,9 +91,9 @@ tree stage database is the clean build's, above), and the own checks ran on
 R19 and R21, not on R20. R21's worst setup path at SS ends at a macro pin,
 where timing is an estimate. The clock nets routed alone for the trunk
 nets' guides do not see the signal wire on M6 and M7 (21% and 4% of their
-capacity), and the step's stop for a listed net that comes back unrouted
-was seen refusing a signal net listed as a trunk net in a scratch session
-only, with no make target of its own. The macro tap stands beside its tap rather than toward its loads
+capacity). The step's stops are seen to refuse a signal net listed as a
+trunk net and a net that does not exist (`make check-trunk-guides-bad`, on
+the global route database of R22, a clean `make` of commit 0e0c131). The macro tap stands beside its tap rather than toward its loads
 (DR36). The global route of the current flow reads -15.7 ps of setup on
 its estimate after the new route (R18 to R21; +15.8 ps at sign-off in
 R21). The
@@ -138,6 +138,7 @@ The main targets are listed below.
 | `make model`, `make model-bad` | Murphi model of host writes, and its broken-rule variants |
 | `make check-floorplan` | floorplan, pin, macro, layer and scan targets on the placed database |
 | `make clock-tree-report`, `clock-trunk-report` | clock skew, insertion and slew at SS and FF; trunk wire by layer on the routed database |
+| `make check-trunk-guides-bad` | the global route's trunk step on the global route database: tap 4's trunk net alone gives wire guides on M6 and M7 only; a signal net and a missing net are refused |
 | `make check-macro-clock-gap` | read and write clock arrival of each page macro within 10 ps at SS and FF on the routed database |
 | `make xprop`, `xprop-final`, `scan-shift`, `scan-shift-final` | four-state reset simulation, scan shift through every chain, on the placed and final netlists |
 | `make check-derates`, `check-vt-mix`, `check-power-sources` | derates as sign-off reads them, SLVT share, bump feed points |
