@@ -158,6 +158,124 @@ puts [format "Trunk runs on M6/M7: %.1f%% of %.2f um" $share [expr {double($tota
 puts [format "Via stacks below M6 within 0.5 um of a pin: %.2f um" [expr {double($stack_total) / $dbu}]]
 
 # ----------------------------------------------------------------------------
+# Runs below M6 against the guides and the power straps
+# ----------------------------------------------------------------------------
+
+# For the record of the cause, not for the verdict. A run that no guide of
+# its net on its own layer covers (a wire guide, or the guide of a via stack
+# at a pin, which is one gcell) was laid by the detailed router off the
+# global route's guides. Each run is also given to the nearest pin
+# of its net, and that pin is counted under a strap when a VDD or VSS M5, M6
+# or M7 strap (within 0.1 um) lies over its centre, where a via stack up to
+# M6 can't stand.
+proc off_guide_runs {net trunk_layers halo} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return {} }
+    set pins   [pin_boxes $net $halo]
+    set guides {}
+    foreach guide [$net getGuides] {
+        set layer [$guide getLayer]
+        set box [$guide getBox]
+        lappend guides [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set result {}
+    set paths [odb::dbWirePathItr]
+    set path  [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $shape]} {
+            set box [$shape cget -shape]
+            if {[$box isVia]} continue
+            set layer [[$box getTechLayer] getName]
+            if {$layer in $trunk_layers || [inside_any $box $pins]} continue
+            set covered 0
+            foreach guide $guides {
+                lassign $guide guide_layer x0 y0 x1 y1
+                if {$guide_layer eq $layer && [$box xMin] >= $x0 && [$box yMin] >= $y0 \
+                        && [$box xMax] <= $x1 && [$box yMax] <= $y1} {
+                    set covered 1
+                    break
+                }
+            }
+            set dx [$box getDX]
+            set dy [$box getDY]
+            lappend result [list [expr {max($dx, $dy) - min($dx, $dy)}] $covered \
+                [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+    }
+    return [list $result [llength $guides]]
+}
+
+set straps {}
+foreach supply {VDD VSS} {
+    set supply_net [$block findNet $supply]
+    if {$supply_net eq "NULL"} continue
+    foreach swire [$supply_net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia] || [[$sbox getTechLayer] getName] ni {M5 M6 M7}} continue
+            lappend straps [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        }
+    }
+}
+set strap_margin [expr {int(0.1 * $dbu)}]
+proc under_strap {x y straps margin} {
+    foreach strap $straps {
+        lassign $strap x0 y0 x1 y1
+        if {$x >= $x0 - $margin && $x <= $x1 + $margin && $y >= $y0 - $margin && $y <= $y1 + $margin} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set low_total   0
+set off_guide   0
+set nets_with_guides 0
+# pin counts: {under_strap with_run} -> count
+set pin_table [dict create 0,0 0 0,1 0 1,0 0 1,1 0]
+foreach net $trunk_nets {
+    lassign [off_guide_runs $net $trunk_layers $stack_halo] runs guide_count
+    if {$guide_count > 0} { incr nets_with_guides }
+    set centres {}
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        lappend centres [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set with_run [dict create]
+    foreach run $runs {
+        lassign $run length covered x y
+        incr low_total $length
+        if {!$covered} { incr off_guide $length }
+        set nearest ""
+        set best -1
+        foreach centre $centres {
+            lassign $centre iterm cx cy
+            set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+            if {$best < 0 || $distance < $best} { set best $distance; set nearest $iterm }
+        }
+        if {$nearest ne ""} { dict set with_run $nearest 1 }
+    }
+    foreach centre $centres {
+        lassign $centre iterm cx cy
+        set key "[under_strap $cx $cy $straps $strap_margin],[dict exists $with_run $iterm]"
+        dict incr pin_table $key
+    }
+}
+puts ""
+puts "Runs below M6 against the guides and the power straps (for the record, not judged)"
+puts "Trunk nets with guides in the database: $nets_with_guides of [llength $trunk_nets]"
+puts [format "Runs below M6 outside every guide of their net on their layer: %.2f of %.2f um" \
+    [expr {double($off_guide) / $dbu}] [expr {double($low_total) / $dbu}]]
+foreach {label under} {"under an M5-M7 strap" 1 "under no strap" 0} {
+    set with    [dict get $pin_table $under,1]
+    set without [dict get $pin_table $under,0]
+    set pins    [expr {$with + $without}]
+    puts [format "Trunk net pins %-20s %5d, nearest to a run below M6 %4d (%.1f%%)" $label $pins $with \
+        [expr {$pins > 0 ? 100.0 * $with / $pins : 0.0}]]
+}
+
+# ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 
