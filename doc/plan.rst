@@ -928,6 +928,14 @@ the signal wire on M6 and M7, 21% and 4% of their capacity. In run R21 it
 took tap 4's trunk net to 98.6% on M6 and M7, and the report read 95.8%,
 the rest being the router's jogs near pins.
 
+The report also gives, for the record and not for the verdict, the runs
+below M6 that lie outside every guide of their net on their layer, and how
+often a trunk pin under an M5 to M7 power strap is nearest to such a run.
+On run R22, 189.5 of the 192.9 um below M6 lay off the guides, and pins
+under a strap (17.6%) were hardly likelier to have a run than the others
+(15.7%): the jogs are the detailed router's departures from its guides, at
+a cost that no ``detailed_route`` option raises, and not the straps'.
+
 =============
 8. Power grid
 =============

@@ -3,7 +3,7 @@
 .. ============================================================================
 
 ########################################################################
-R19 to R21: Slew selection margin in the ECO, trunk guides, signed off
+R19 to R22: Slew selection margin in the ECO, trunk guides, signed off
 ########################################################################
 
 R18 failed sign-off on one pin, ``u_encoder/data[86]$_DFF_P_/D`` at
@@ -276,3 +276,75 @@ branch buffers, macro taps and clock gates but more than 0.5 um (the
 report's halo for a via stack) from any pin of their net. They are the
 detailed router's: after global route no trunk net had a wire guide off M6
 and M7.
+
+R22: clean rebuild of the trunk-guide flow, signed off
+======================================================
+
+R22 is a fresh clone of commit 0e0c131 (the flow of 767e435, with only
+README and plan text after it) built by ``make`` from an empty build folder
+at 8 threads, then ``make signoff SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record``.
+It reached GDS in 198 minutes and the views in 26 more: synthesis 5,
+floorplan 3, placement 15, tree 9, global route 44, detailed route 70, the
+ECO 40 and finishing 9. A CI run at 4 threads ran beside it for its first
+28 minutes, and the global route checks below for 4 minutes of detailed
+routing; R20's 130 minutes to GDS had nothing beside it.
+
+Global route, the trunk step, detailed route and the ECO logged the same
+figures as R21::
+
+    GRT repair new route setup   -15.73 ps (15 endpoints)  hold     4.82 ps (0 endpoints)  slew misses 37  cap misses 0
+    GRT trunk: 188 trunk nets, 1 with wire guides off M6 and M7
+    GRT trunk clock_trunk_1_net            wire guides off M6/M7  101.46 um, routed alone    0.00 um: taken
+    ECO net start    setup    -0.59 ps (2 endpoints)  hold     0.79 ps (0 endpoints)  slew misses 60  cap misses 0
+    ECO end          setup    15.60 ps (0 endpoints)  hold     0.79 ps (0 endpoints)  slew misses 0  cap misses 0
+
+Sign-off took 40 minutes, beside the own checks::
+
+    SIGNOFF PASS prc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Its ``runs/signoff.csv`` is byte for byte R21's, and so is the routed
+picture that ``make routed-picture`` draws; every figure of the table
+above (setup +15.8 ps at SS, hold +24.7, +13.2 and +6.7 ps, drop 1.48%,
+power 62.84 mW, clock slew 33.0 ps at TT, port register skew 19.3 ps)
+reads the same. R21's build folder was not kept, so its netlist and DEF
+were not compared with R22's.
+
+Own checks on R22's databases, at commit 0e0c131 unless named: the views
+(4,004 arcs within 0.34 ps at SS and 0.27 ps at FF of flat timing; the FF
+model's clock-to-output of ``egr_data[0]`` is 226 ps against 464 ps at SS,
+each written in a session of its own corner), the macro clock gap (0.9
+ps at SS and FF), the Vt mix (SLVT 21.97% of 77,457 cells), the power
+sources, scan shift (16 chains, 11,031 flops) and four-state simulation on
+the final netlist, the floorplan, the derates, the clock-tree report on
+the final database with its extraction (``PRC_TREE_ODB`` set to
+``6_final.odb``: 55.9 ps at SS and 51.8 ps at FF at ``clock_centre_0/A``,
+register skew 43.5 and 32.6 ps) and every failing case passed, the ECO's
+stops refused their bad inputs, and ``make check-trunk-guides-bad``
+(commit 85f3d18, on R22's global route database) saw the trunk step give
+tap 4's trunk net the same guides as the flow did and refuse a signal net
+and a missing net. The trunk report fails as on R21::
+
+    Trunk runs on M6/M7: 95.8% of 4554.38 um
+    Via stacks below M6 within 0.5 um of a pin: 278.44 um
+    Clock trunk check: FAIL (166 trunk wires off M6/M7)
+
+The report of commit c61f9c1, on R22's final database, adds where those
+runs lie against the global route's guides and the power straps::
+
+    Trunk nets with guides in the database: 188 of 188
+    Runs below M6 outside every guide of their net on their layer: 189.46 of 192.94 um
+    Trunk net pins under an M5-M7 strap   210, nearest to a run below M6   37 (17.6%)
+    Trunk net pins under no strap         836, nearest to a run below M6  131 (15.7%)
+
+So 98% of the wire below M6 lies where global route gave the net no guide
+on that layer: the detailed router leaves its guides there, at an
+out-of-guide cost that none of ``detailed_route``'s options sets (OpenROAD
+issue 5407, open, asks for a higher one). Pins under the M5 to M7 straps, over which
+a via stack up to M6 can't stand, are hardly likelier to be nearest to
+such a run than other pins, so the straps are not the cause. The
+runs are short (a median segment of 0.7 um, at most 4.5 um on R22's
+detailed route database), 166 in all. A change that would keep them on M6
+and M7 (routing the trunk nets first in a detailed route of their own, or
+a per-net layer range in the detailed router, which it does not have) was
+not tried.
+

@@ -44,6 +44,7 @@ R18   GDS          b9e4689   +15.5      0        +6.7      0         0      n/r 
 R19   GDS          b9e4689   +15.8      0        +6.7      0         0      n/r         77,457   r09_release
 R20   GDS          b9e4689   +15.8      0        +6.7      0         0      n/r         77,457   r09_release
 R21   GDS          b9e4689   +15.8      0        +6.7      0         0      n/r         77,457   r09_release
+R22   GDS          b9e4689   +15.8      0        +6.7      0         0      n/r         77,457   r09_release
 ====  ===========  ========  =========  =======  ========  ========  =====  ==========  =======  ====================
 
 Hold is the worst slack at FF in ps. DRC counts the router's violations; two
@@ -70,7 +71,9 @@ commit a3de9cd from an empty build folder, with the same final netlist,
 layout and sign-off figures as R19. R21's figures are sign-off's, from R19's
 tree stage database (byte for byte R20's) with global route onward at commit
 767e435, which takes the trunk nets' guides from the clock nets routed
-alone; it is signed off. Three asterisks mark the
+alone; it is signed off. R22 is a clean rebuild of commit 0e0c131 (R21's flow)
+from an empty build folder, with sign-off figures and routed picture the
+same as R21's; it is signed off. Three asterisks mark the
 flow's own figure on the extracted route, with both corners in one session. Area at placement counts standard cells and macros. An asterisk marks the
 routing overflow that global placement estimates (share of congested tiles),
 not a global-route result. "n/r" marks a figure that was not kept.

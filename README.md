@@ -8,54 +8,55 @@ greedily, and streams the page out recompressed on a 256-bit egress. It is
 built flat in ASAP7 for 1.1 GHz at SS, 0.63 V, 100 C with the ten-year aging
 derate, with 19 kit SRAM macros on an L-shaped outline.
 
-![Routed layout, run R21: lanes blue, selection orange, page buffer green, host write purple, encoder brown, egress pink, candidates cyan, ingress olive, macros grey](runs/prc_routed.png)
+![Routed layout, runs R21 and R22 (the same picture): lanes blue, selection orange, page buffer green, host write purple, encoder brown, egress pink, candidates cyan, ingress olive, macros grey](runs/prc_routed.png)
 
-The design is **signed off** as run R21: `make signoff SIGNOFF_ARGS=--record`
-at commit 767e435 ended in SIGNOFF PASS with 27 checks passed
-(`runs/r09_release.rst`, `runs/signoff.csv`). Its build folder has no locked
-limits beside it, so the lock check was not applicable there; `signoff run
---only lock` in the development checkout passes. R21 ran global route,
-detailed route, the routing ECO and finishing at 767e435 on the tree stage
-database of run R19, which is byte for byte that of run R20: a clean `make`
-of commit a3de9cd (the flow before the global route change of 767e435) from
-an empty `build/`, whose `make signoff SIGNOFF_ARGS=--record` also ended in
-SIGNOFF PASS, with a final netlist and DEF byte for byte R19's. One of the
-project's own reports remains open on R21: the clock-trunk report finds
-trunk wire below M6. Timing through the macros, power and drop rest on the
-macros' typical-only Liberty and are estimates.
+The design is **signed off** as run R22: a fresh clone of commit 0e0c131
+built by `make` from an empty `build/`, then `make signoff
+SIGNOFF_ARGS=--record`, which ended in SIGNOFF PASS with 27 checks passed
+(`runs/r09_release.rst`, `runs/signoff.csv`). Its build folder has no
+locked limits beside it, so the lock check was not applicable there;
+`signoff run --only lock` in the development checkout passes. R22 rebuilt
+the flow of run R21 (commit 767e435, whose global route takes the trunk
+nets' guides from the clock nets routed alone; R21 ran it from an earlier
+tree stage database) and read the same sign-off figures and routed
+picture. One of the project's own reports remains open on R22: the
+clock-trunk report finds trunk wire below M6. Timing through the macros,
+power and drop rest on the macros' typical-only Liberty and are estimates.
 
-`make` at the current commit runs R21's flow.
+`make` at the current commit runs R22's flow; the commits after 0e0c131 add
+the global route stamp's two missing inputs, a check and report lines, and
+leave every stage's result as it was.
 
 ## Targets and results
 
 The targets of the specification are listed below against the results of
-R21 (`runs/r09_release.rst`, `runs/signoff.csv`), whose flow, sign-off,
-views and own checks ran at commit 767e435.
+R22 (`runs/r09_release.rst`, `runs/signoff.csv`), whose flow, sign-off,
+views and own checks ran at commit 0e0c131; R21 read the same.
 
 | Target | Specification | Result | Source, run and commit |
 |---|---|---|---|
-| Clock at SS, aged | 909 ps | met: +15.8 ps (`u_ingress/written[4]` to page macro 7's write mask, an estimate through the macro's typical-only view); +164.2 ps at TT, +223.7 ps at FF | signoff `slack`, R21 |
-| Hold, every corner | no violation | met: +24.7 ps at SS, +13.2 ps at TT, +6.7 ps at FF | signoff `slack`, R21 |
-| Page cycles, 8 lanes | at most 1,300 | 1,157 (`+test=workload +seed=1`) | signoff `bench`, R21 |
-| Cells | about 50,000 planned | 58,678 synthesized; 77,457 placed, without fill and taps | signoff `size`, `placement`, R21 |
-| Outline | die at most 29,860 um2, L with the notch at the northeast | 172.8 x 172.8 um, 29,860 um2, notch from (103.68, 95.04) | signoff `goals`, R21 |
+| Clock at SS, aged | 909 ps | met: +15.8 ps (`u_ingress/written[4]` to page macro 7's write mask, an estimate through the macro's typical-only view); +164.2 ps at TT, +223.7 ps at FF | signoff `slack`, R22 |
+| Hold, every corner | no violation | met: +24.7 ps at SS, +13.2 ps at TT, +6.7 ps at FF | signoff `slack`, R22 |
+| Page cycles, 8 lanes | at most 1,300 | 1,157 (`+test=workload +seed=1`) | signoff `bench`, R22 |
+| Cells | about 50,000 planned | 58,678 synthesized; 77,457 placed, without fill and taps | signoff `size`, `placement`, R22 |
+| Outline | die at most 29,860 um2, L with the notch at the northeast | 172.8 x 172.8 um, 29,860 um2, notch from (103.68, 95.04) | signoff `goals`, R22 |
 | Utilization | 50% at the outline | 59.5% of the L core (sign-off reads the bounding box: 48.6%) | signoff `placement`, R16 (same placement) |
-| SLVT share | at most 35% of cells | 22.0% (17,020 of 77,457 cells) | `make check-vt-mix`, R21 |
-| Scan | full scan, 16 chains | 11,031 SDFH flops, chains of 689 and 690, restitched in tree order | `make scan-shift-final`, R21 |
-| Clock slew | 60 ps | 33.0 ps at most at TT over 11,031 register pins; 55.9 ps at SS and 51.8 ps at FF at `clock_centre_0/A`, the worst tree pin, in the project's report on the extraction | signoff `clocks`, `make clock-tree-report`, R21 |
-| Register skew | as small as the tree allows | 43.5 ps at SS, 32.6 ps at FF on the extraction; port registers 19.3 ps at SS (limit 45.5) | `make clock-tree-report`, signoff `clocks`, R21 |
-| Page macro clocks | `rclk` and `wclk` within 10 ps | 0.9 ps at most at SS and FF | `make check-macro-clock-gap`, R21 |
-| Clock trunk on M6/M7 | all trunk wire | 95.8% of 4,554 um of runs; 193 um below M6 in 166 runs of at most 7.5 um, and 278 um of via stacks to the pins | `make clock-trunk-report`, R21 |
-| Max transition | 90 ps data | met: 87.2 ps at most at SS, 81.2 ps at TT, 82.6 ps at FF; 6.4 fF against 23.0 fF of capacitance | signoff `electrical`, R21 |
-| Static drop | 2.5% per rail | 1.48% on VDD, 1.44% on VSS | signoff `ir`, R21 |
-| Power | at the workload | 62.8 mW, of which 43.1 mW in the macros | signoff `power`, R21 |
-| Detailed route | no violation | 0 after 7 of 10 passes; the ECO router 0 after 6 iterations on 60 nets | signoff `routing`, R21 |
-| DRC | no marker | none in the deck's 65 windows | signoff `drc`, R21 |
-| LVS, equivalence, RTL | pass | pass | signoff, R21 |
-| Gate-level bench | every run on both netlists | 24 of 24 | signoff `gatesim`, R21 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | signoff `mutants`, R21 |
-| Coverage | 90% lines and branches | 100% of 833 lines and 354 branches | signoff `coverage`, R21 |
-| Views | readable, matching flat timing | 4,004 arcs within 0.34 ps (SS) and 0.27 ps (FF) of flat timing; pins in the buffer order | `make views-check`, R21 |
+| SLVT share | at most 35% of cells | 22.0% (17,020 of 77,457 cells) | `make check-vt-mix`, R22 |
+| Scan | full scan, 16 chains | 11,031 SDFH flops, chains of 689 and 690, restitched in tree order | `make scan-shift-final`, R22 |
+| Clock slew | 60 ps | 33.0 ps at most at TT over 11,031 register pins; 55.9 ps at SS and 51.8 ps at FF at `clock_centre_0/A`, the worst tree pin, in the project's report on the extraction | signoff `clocks`, `make clock-tree-report`, R22 |
+| Register skew | as small as the tree allows | 43.5 ps at SS, 32.6 ps at FF on the extraction; port registers 19.3 ps at SS (limit 45.5) | `make clock-tree-report`, signoff `clocks`, R22 |
+| Page macro clocks | `rclk` and `wclk` within 10 ps | 0.9 ps at most at SS and FF | `make check-macro-clock-gap`, R22 |
+| Clock trunk on M6/M7 | all trunk wire | 95.8% of 4,554 um of runs; 193 um below M6 in 166 runs of at most 7.5 um, and 278 um of via stacks to the pins | `make clock-trunk-report`, R22 |
+| Max transition | 90 ps data | met: 87.2 ps at most at SS, 81.2 ps at TT, 82.6 ps at FF; 6.4 fF against 23.0 fF of capacitance | signoff `electrical`, R22 |
+| Static drop | 2.5% per rail | 1.48% on VDD, 1.44% on VSS | signoff `ir`, R22 |
+| Power | at the workload | 62.8 mW, of which 43.1 mW in the macros | signoff `power`, R22 |
+| Detailed route | no violation | 0 after 7 of 10 passes; the ECO router 0 after 6 iterations on 60 nets | signoff `routing`, R22 |
+| DRC | no marker | none in the deck's 65 windows | signoff `drc`, R22 |
+| LVS, equivalence, RTL | pass | pass | signoff, R22 |
+| Gate-level bench | every run on both netlists | 24 of 24 | signoff `gatesim`, R22 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | signoff `mutants`, R22 |
+| Coverage | 90% lines and branches | 100% of 833 lines and 354 branches | signoff `coverage`, R22 |
+| Views | readable, matching flat timing | 4,004 arcs within 0.34 ps (SS) and 0.27 ps (FF) of flat timing; pins in the buffer order | `make views-check`, R22 |
 
 ## Closed and open
 
@@ -71,32 +72,38 @@ feed, repair rounds at global route, detailed routing, the post-route ECO
 (resizing and rerouting, then flavour swaps), GDS from `make`, the hand-off
 views, the integration notes (`doc/integration.rst`), a recorded whole
 `signoff run` that ends in SIGNOFF PASS, and the project's clock-tree report
-(55.9 ps at SS on R21, against 67.8 ps on the run R17 signed off before).
+(55.9 ps at SS on R21 and R22, against 67.8 ps on the run R17 signed off
+before).
 
 Open, under the project's own key in `signoff/pending` (sign-off does not
 judge it):
 
 * the clock-trunk report finds 95.8% of the trunk runs on M6 and M7 in R21
-  (95.5% in R17, 93.4% in R19). The 193 um below M6 are 166 runs of at most
-  7.5 um near the pins of branch buffers, macro taps and clock gates, made
-  by the detailed router: after global route no trunk net has a wire guide
-  off M6 and M7. In R18 and R19, tap 4's trunk net ran 104 of its 143 um on
+  and R22 (95.5% in R17, 93.4% in R19). The 193 um below M6 are 166 runs of
+  at most 7.5 um near the pins of branch buffers, macro taps and clock
+  gates, made by the detailed router: after global route no trunk net has a
+  wire guide off M6 and M7, and on R22 189.5 of the 192.9 um lie outside
+  every guide of their net on their layer. `detailed_route` has no option
+  that raises its cost for leaving the guides. Pins under the M5 to M7
+  power straps are hardly likelier to be nearest to such a run (17.6%) than
+  other pins (15.7%), so the straps are not the cause. Routing the trunk
+  nets first in a detailed route of their own was not tried. In R18 and R19, tap 4's trunk net ran 104 of its 143 um on
   M4 and M5, since the global router gave it the signal layers rather than
   the clock layers, for a reason not found; global route now takes the
   guides of such nets from the clock nets routed alone on M6 and M7 (R21:
   98.6% of that net on M6 and M7).
 
-Also open or thin: R21 itself was not built from an empty `build/` (its
-tree stage database is the clean build's, above), and the own checks ran on
-R19 and R21, not on R20. R21's worst setup path at SS ends at a macro pin,
+Also open or thin: R22's netlist and DEF were not compared with R21's,
+whose build folder was not kept (their sign-off figures, `runs/signoff.csv`
+and routed picture are the same). R22's worst setup path at SS ends at a macro pin,
 where timing is an estimate. The clock nets routed alone for the trunk
 nets' guides do not see the signal wire on M6 and M7 (21% and 4% of their
 capacity). The step's stops are seen to refuse a signal net listed as a
 trunk net and a net that does not exist (`make check-trunk-guides-bad`, on
 the global route database of R22, a clean `make` of commit 0e0c131). The macro tap stands beside its tap rather than toward its loads
 (DR36). The global route of the current flow reads -15.7 ps of setup on
-its estimate after the new route (R18 to R21; +15.8 ps at sign-off in
-R21). The
+its estimate after the new route (R18 to R22; +15.8 ps at sign-off in
+R21 and R22). The
 routing ECO takes pins within 3% of the slew limit because new routes of
 nearby nets moved one pin from 89.4 to 90.11 ps in R18; a larger move than
 3% would not be seen until sign-off.
@@ -105,8 +112,8 @@ sign-off's bench builds the package and the bench without the bound checks.
 The ECO's marker list is written by hand from a sign-off run's DRC markers,
 and sign-off's deck reads 65 of 324 windows, so markers elsewhere in the
 layout would not be seen. The ECO's stops are seen to refuse bad inputs
-made in memory from the ECO's output (`make check-eco-stops-bad`, on R17 to R19
-and R21); of its stops, only the router marker stop has fired in a run of the
+made in memory from the ECO's output (`make check-eco-stops-bad`, on R17 to R19,
+R21 and R22); of its stops, only the router marker stop has fired in a run of the
 stage itself (trial E7), and its new attempt after a pin without access
 point ran once, in E7.
 
@@ -137,7 +144,7 @@ The main targets are listed below.
 | `make -f tb/tb.mk bench-faults`, `bench-design-faults` | bench checks shown to fail on altered observations and on patched RTL |
 | `make model`, `make model-bad` | Murphi model of host writes, and its broken-rule variants |
 | `make check-floorplan` | floorplan, pin, macro, layer and scan targets on the placed database |
-| `make clock-tree-report`, `clock-trunk-report` | clock skew, insertion and slew at SS and FF; trunk wire by layer on the routed database |
+| `make clock-tree-report`, `clock-trunk-report` | clock skew, insertion and slew at SS and FF, on the tree stage database or, with `PRC_TREE_ODB` set to `6_final.odb`, on the final one with its extraction; trunk wire by layer on the routed database, with the runs below M6 against the guides and the power straps |
 | `make check-trunk-guides-bad` | the global route's trunk step on the global route database: tap 4's trunk net alone gives wire guides on M6 and M7 only; a signal net and a missing net are refused |
 | `make check-macro-clock-gap` | read and write clock arrival of each page macro within 10 ps at SS and FF on the routed database |
 | `make xprop`, `xprop-final`, `scan-shift`, `scan-shift-final` | four-state reset simulation, scan shift through every chain, on the placed and final netlists |
