@@ -126,10 +126,14 @@ The test command, which CI runs, is
 It calls `make ci`, which runs `signoff run --only lock,design,bench,mutants,coverage`
 beside synthesis and placement, then `signoff run --early` on the placed
 database and the floorplan and scan check with its failing case. From a fresh
-clone with an empty HOME it took 14.8 minutes at commit 767e435 (14.2 at 7c7e893, 14.1 at e13e985) with the 8
-flow threads and 7 sign-off jobs that `.ci/run` sets (15.9 at 6fe540d, 15.3 at 22293a2), and 16.9 minutes at
-commit 32e3cc0 with 3 and 2 beside a 10-thread flow run (32 minutes at
-commit 85a1f37, before the two halves ran side by side).
+clone with an empty HOME it took 24.0 minutes at commit c61f9c1 with the 8
+flow threads and 7 sign-off jobs that `.ci/run` sets, on this session's
+machine with nothing beside it (14.8 at 767e435, 14.2 at 7c7e893 and 14.1
+at e13e985 on earlier sessions' machines; 15.9 at 6fe540d, 15.3 at
+22293a2), 27.9 minutes at 0e0c131 with 4 and 3 beside run R22's 8-thread
+flow, and 16.9 minutes at commit 32e3cc0 with 3 and 2 beside a 10-thread
+flow run (32 minutes at commit 85a1f37, before the two halves ran side by
+side). Why c61f9c1 took longer than 767e435 was not looked into.
 
 The main targets are listed below.
 
