@@ -233,12 +233,31 @@ module prc_host_write (
   // Commit and acknowledge
   // --------------------------------------------------------------------------
 
-  // A stalled write stays stalled unless this edge frees an entry or fills
-  // its line, so the ingress can keep writing under it.
-  logic stall_holds;
+  // commit_next is high when a merged commit is due at the next edge. A write
+  // that enters W at this edge stalls there if, after the edge, its line is
+  // unfilled, no entry holds its line and all four entries are taken,
+  // counting the one that this edge's commit takes. A stalled write stays
+  // stalled unless this edge frees an entry or fills its line, so the
+  // ingress can keep writing under it.
+  logic       check_filled_next;
+  logic [3:0] check_hit_next;
+  logic       check_stall_next;
+  logic       stall_holds;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      check_hit_next[i] = entry_valid_next[i] &
+                          (((early & ~(|write_hit) & free_first[i]) ? write_line : entry_line[i]) == check_line);
+    end
+  end
+
+  assign check_filled_next = (lines_filled > {1'b0, check_line}) |
+                             (ingress_write & ingress_half & (ingress_line == check_line));
+  assign check_stall_next  = ~check_filled_next & ~(|check_hit_next) & (&entry_valid_next);
 
   assign stall_holds = write_stall & ~(ingress_write & ingress_half & ((|ingress_hit) | (ingress_line == write_line)));
-  assign commit_next = check_advance ? check_merged : (write_valid & write_merged & ~write_advance & ~stall_holds);
+  assign commit_next = check_advance ? (check_merged & ~check_stall_next)
+                                     : (write_valid & write_merged & ~write_advance & ~stall_holds);
 
   assign commit      = write_valid & write_merged & ~write_stall;
   assign commit_line = write_line;
