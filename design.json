@@ -54,6 +54,7 @@
       "+test=dirty_sweep +seed=8",
       "+test=reset +seed=9",
       "+test=random +seed=10",
+      "+test=random +seed=11",
       "+test=fill_race +seed=12",
       "+test=rescore_picks +seed=13"
     ]
