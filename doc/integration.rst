@@ -147,7 +147,7 @@ M6     signals, clock trunk, supply straps 0.16 um     vertical edges
        wide at a 10.8 um pitch
 M7     signals, clock trunk, supply straps 0.16 um     horizontal edges
        wide at a 10.8 um pitch
-M8     supply mesh, straps 1.6 um wide at a 10.8 um    none
+M8     supply mesh, straps 1.6 um wide at a 5.4 um     none
        pitch
 M9     supply mesh as on M8, supply pins               ``VDD``, ``VSS``
 =====  ==============================================  ====================
@@ -235,9 +235,9 @@ interface specification gives the edge of each event of a reset, and section
 6.3 of the specification explains the reset path.
 
 With ``rst_n`` sampled low at edges e to f-1, the readies ``ing_ready`` and
-``hw_ready`` are low from the cycle that starts at edge e. They rise at the
-earliest in the cycle that starts at edge f+2, so the first transfer after a
-reset can be accepted at edge f+3. The channel starts again through the normal
+``hw_ready`` are low from the cycle that starts at edge e. They rise in the
+cycle that starts at edge f+2, so a transfer offered in the first cycle after
+``rst_n`` rises is accepted at edge f+3. The channel starts again through the normal
 handshakes and needs no extra wait.
 
 The rules below apply to the channel around a reset. Each is defined in the

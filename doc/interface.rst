@@ -125,14 +125,18 @@ ingress holding register can take a beat, and one of these holds:
 
 * the open page is in FILL with data beats still to come, or
 * the page buffer is free, which it is once the previous page's encoder has
-  read all 64 lines (and always after reset).
+  read all 64 lines (and always after reset). That point is tied to no port
+  event, but the buffer is free no later than the cycle in which the previous
+  page's trailer beat 0 is first offered.
 
 Between the last data beat of a page and the point at which the buffer is
 free, ``ing_ready`` is low for configuration packets too. Only merged host
 writes take the page-buffer write ports, and a merged commit goes before an
 ingress beat. ``ing_ready`` is therefore also low in a cycle in which the
 holding register is full and a merged commit is due at the next edge, which
-happens at most once for each merged write.
+happens at most once for each merged write. This holds whatever the register
+contains. A configuration packet takes no write port, so it leaves the
+register at the commit edge.
 
 ==========================
 5. Configuration registers
@@ -326,8 +330,8 @@ full early-write table (section 9.1). A write that waits for a free entry has
 ``hw_ack`` at 1 in the cycle that starts at the edge after the one that frees
 an entry, and the writes behind it are delayed by as many cycles. A write for the
 next page presented against the rule of section 7.2 waits in the port register
-and gets no bound. Every accepted write gets exactly one
-acknowledge, in acceptance order, and acknowledges come at most one a cycle.
+and gets no bound. Outside a reset (section 8.1), every accepted write gets
+exactly one acknowledge, in acceptance order, and acknowledges come at most one a cycle.
 ``hw_ack_merged`` = 1 means that the write is in the page and will be in its
 egress page. ``hw_ack_merged`` = 0 means that nothing changed, and the channel
 applies the write to memory after the page is written back.
@@ -380,17 +384,16 @@ last transfer on ``ing_*`` or      edge e, and none from edge e+1 while the
 ``hw_*``                           reset lasts
 state registers at reset values    edges e+2 to f+1
 ``egr_valid``, ``hw_ack`` low      from edge e+2 until set again
-``ing_ready``, ``hw_ready`` high   at the earliest in the cycle that starts at
-                                   edge f+2
-first transfer of a beat offered   edge f+3 at the earliest
+``ing_ready``, ``hw_ready`` high   in the cycle that starts at edge f+2
+first transfer of a beat offered   edge f+3
 in the cycle after ``rst_n``
 rises
 =================================  ===========================================
 
 Transfers accepted at edge e or earlier that belong to the aborted pages are
 discarded, and a transfer accepted at edge e always belongs to them. A write
-gets its acknowledge only if its acknowledge cycle starts at edge e+1 or
-earlier, so a write whose acknowledge would fall at edge e+2 or later gets
+gets its acknowledge if and only if its acknowledge cycle starts at edge e+1
+or earlier, so a write whose acknowledge would fall at edge e+2 or later gets
 none. The channel must treat a write without an acknowledge as not applied.
 
 8.2 Reset in each phase
@@ -609,6 +612,10 @@ the trailer of page n, as page n+1 opens       the trailer still carries page
                                                n's tag, restart count, data
                                                length and raw-line count
 =============================================  ================================
+
+How far the encoder reads ahead of a stalled egress is not specified, so the
+cycle in which page n's buffer becomes free is tied to no port event. It is
+free no later than the cycle in which page n's trailer beat 0 is first offered.
 
 While page n+1 waits for the egress, a write to it is merged while its window
 is open and unmerged after its close. Page n+2 cannot start before page n+1's

@@ -133,7 +133,7 @@ scan                 full scan, 16 chains, clock gating required
 At 8 lanes a page must take at most 1,300 cycles from its first ingress beat to
 its last egress beat, with full-rate ingress, no egress stall and no host
 write. This is 3.47 GB/s a channel at 1.1 GHz. The testbench measures it as the
-figure ``page_cycles``. Section 9.2 derives about 1,150 cycles and gives the
+figure ``page_cycles``. Section 9.2 derives about 1,157 cycles and gives the
 measured figure.
 
 ==================
@@ -153,10 +153,13 @@ Phase          Work                                             Cycles
 FILL           128 data beats, half a line a beat, with the     128
                first segment of each line sent for
                deduplication
-SCORE          P passes, each streaming lines 0 to 63 through   64P + about 16
+SCORE          P passes, each streaming lines 0 to 63 through   65P + 18
                the lanes into cost macro p
-rescore sweep  only when lines are dirty, P passes over the     P per dirty line
-               dirty lines                                      and pipeline
+rescore sweep  only when lines are dirty, P passes over the n   (P-1) x
+               dirty lines                                      max(n+1, 13) +
+                                                                n + 19, which is
+                                                                111 for 8 passes
+                                                                and one line
 SELECT         min(4, C) rounds of 64 cost-row reads            69 a round, 276
                                                                 for 4 rounds
 DRAIN          host-write pipeline empties, ``hw_ready`` low    1 to 4
@@ -168,6 +171,9 @@ ENCODE         lines 0 to 63 read one every 2 cycles, coded on  129 to the last
                                                                 beat
 trailer        six beats from 64 slot-map reads, one a cycle    about 67
 =============  ===============================================  ================
+
+These counts are nominal. At the ports only the page time of section 2.4 and
+the drain of 1 to 4 cycles are guaranteed.
 
 A page makes at most two restarts. The next page can open one edge after the
 encoder's read of line 63 at the earliest, so its FILL overlaps the data and
@@ -226,10 +232,10 @@ S-1 are the base's bytes D to S-1 when the mask bit is 1, else zero.
 3.3 Candidates
 --------------
 
-The candidates of a page are the distinct first segments (line bytes 0 to 7)
-of its lines, as they arrive on the ingress and before any host write. Each is
-hashed to a 7-bit bucket, the XOR of seg[7k+6:7k] for k = 0 to 8 with seg[63]
-added into bit 0. A 128-bit occupancy vector and the candidate count C are
+The candidates of a page are the first segments (line bytes 0 to 7) of its
+lines that find their bucket empty, in arrival order on the ingress and before
+any host write. Each first segment is hashed to a 7-bit bucket, the XOR of
+seg[7k+6:7k] for k = 0 to 8 with seg[63] XORed into bit 0. A 128-bit occupancy vector and the candidate count C are
 cleared when the page's first data beat is written to the page buffer. If the
 bucket is empty, the segment is written to the candidate store at the bucket
 address, the bucket is marked, and the segment becomes candidate C, with
@@ -404,8 +410,8 @@ written to cost macro p.
 --------------------------------
 
 At the end of each SELECT run ``hw_ready`` falls and the write pipeline drains.
-The decision is taken at the first edge at which C and W are empty and P holds
-nothing mergeable. A write can still be accepted at the edge that ends the
+The decision is taken at the first edge at which C and W hold no merged write
+and P holds nothing mergeable. A write can still be accepted at the edge that ends the
 SELECT run, and neither kind of contention can occur after FILL, so the
 decision comes at most 4 edges after that edge. The rescore sweep of a restart
 starts at the decision edge, so a commit never falls on the first edge of such
@@ -747,9 +753,9 @@ ANDed with the reset state, which is high when the pin register is high and
 the tree register is not in reset. They are therefore low in the cycle that
 starts at edge e, and no transfer is accepted at edges e+1 onwards while the
 reset lasts. A transfer accepted at edge e belongs to the aborted page and is
-discarded. The readies are high at the earliest in the cycle that starts at
-edge f+2, so a transfer offered in the first cycle after ``rst_n`` rises is
-accepted at edge f+3 at the earliest. ``egr_valid`` and ``hw_ack`` are low
+discarded. The readies are high in the cycle that starts at edge f+2, so a
+transfer offered in the first cycle after ``rst_n`` rises is accepted at edge
+f+3. ``egr_valid`` and ``hw_ack`` are low
 from edge e+2. Reset aborts the page in flight. The interface specification
 gives what is lost in each phase.
 
@@ -1157,19 +1163,20 @@ freeze from the frozen netlist.
 
 The worst page at 8 lanes has 64 candidates, 4 picks and all lines raw. Its
 cycles from the first ingress beat to the last egress beat are counted below.
+As in section 3.1, the counts marked about are nominal.
 
 =====================================  ========================================
 Step                                   Cycles
 =====================================  ========================================
 FILL, 64 lines of 2 beats              128
-SCORE, 8 passes of 64 lines            512 + about 16 of pipeline
+SCORE, 8 passes of 64 lines            8 x 65 + 18 = 538
 SELECT, 4 rounds                       4 x (64 + 5) = 276
 drain and base load                    about 12
 header and data, 4,096 bytes of 32 a   135 to 136 (section 5.3)
 beat, one line every 2 cycles
 trailer, 64 slot-map reads             about 67, the egress idle 202 to 203
                                        cycles after ENCODE starts
-total                                  about 1,150
+total                                  about 1,157
 =====================================  ========================================
 
 The testbench measures 1,157 cycles (``FIGURE page_cycles 1157`` in the run
