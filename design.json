@@ -56,7 +56,8 @@
       "+test=random +seed=10",
       "+test=random +seed=11",
       "+test=fill_race +seed=12",
-      "+test=rescore_picks +seed=13"
+      "+test=rescore_picks +seed=13",
+      "+test=held_beat_wait +seed=14"
     ]
   },
   "spec": "doc/plan.rst",

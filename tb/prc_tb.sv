@@ -209,6 +209,7 @@ module prc_tb;
   int          last_activity   = 0;
   int          ing_ready_rise  = -1;
   int          hw_ready_rise   = -1;
+  bit          ing_ready_sampled = 1'b0;
 
   // Drivers
   ingress_item_t ingress_queue [$];
@@ -732,7 +733,8 @@ module prc_tb;
     end
 
     // Ingress
-    ingress_fired = ing_valid && ing_ready;
+    ing_ready_sampled = ing_ready === 1'b1;
+    ingress_fired     = ing_valid && ing_ready;
     if (ingress_fired) begin
       beat_record held;
       held             = new();
@@ -1359,6 +1361,87 @@ module prc_tb;
     if (pages_checked != 20) fail($sformatf("%0d pages checked, 20 sent", pages_checked));
   endtask
 
+  // Beat 3 (line 1, second half) is held while writes to lines 1 to 4
+  // commit and take all four early-write entries. The write to line 5 then
+  // waits in W until beat 3 is written, and no commit is due at that edge,
+  // so the holding register must take beat 4 there. Edges are counted from
+  // edge a, which accepts beat 0, and ready[k] is ing_ready in the cycle
+  // that starts at edge a+k.
+  function automatic string edge_name(int edge_number, int start);
+    if (edge_number < 0)     return "no edge";
+    if (edge_number < start) return $sformatf("edge a-%0d", start - edge_number);
+    return $sformatf("edge a+%0d", edge_number - start);
+  endfunction
+
+  task automatic run_held_beat_wait();
+    page_record  record;
+    write_record writes [$];
+    int          start;
+    int          beat_edges [6] = '{-1, -1, -1, -1, -1, -1};
+    int          ack_from;
+    bit          ready [10];
+    bit          ready_expected [10] = '{1, 1, 1, 0, 0, 0, 0, 1, 0, 1};
+    int          last_ready;
+
+    realistic_page(0, page);
+    send_page(page);
+    wait_beats(1);
+    record = open_page;
+    start  = record.first_edge;
+    for (int line = 1; line <= 5; line++) send_write(record.page_number, line, random_line(), '1);
+
+    // Port samples up to edge a+10
+    beat_edges[0] = start;
+    while (cycle < start + 10) begin
+      step();
+      ready[cycle - start - 1] = ing_ready_sampled;
+      if (ingress_fired && beat_index >= 1 && beat_index <= 6) beat_edges[beat_index - 1] = cycle;
+    end
+    while (outstanding.size() > 0) step();
+
+    foreach (all_writes[w]) if (all_writes[w].target == record) writes.push_back(all_writes[w]);
+    if (writes.size() != 5) begin
+      fail($sformatf("held beat: %0d writes to page %0d, 5 sent", writes.size(), record.page_number));
+      return;
+    end
+
+    // Sequence as set up
+    for (int b = 1; b <= 3; b++)
+      if (beat_edges[b] != start + b)
+        fail($sformatf("held beat: beat %0d accepted at %s, expected a+%0d", b, edge_name(beat_edges[b], start), b));
+    foreach (writes[w])
+      if (writes[w].accept_edge != start + w + 1)
+        fail($sformatf("held beat: write to line %0d accepted at %s, expected a+%0d",
+                       writes[w].line, edge_name(writes[w].accept_edge, start), w + 1));
+
+    // Ready and beat 4. The cycles after a+7 are judged only when beat 4
+    // came at a+8, since an earlier fault moves them.
+    last_ready = (beat_edges[4] == start + 8) ? 9 : 7;
+    for (int k = 0; k <= last_ready; k++)
+      if (ready[k] != ready_expected[k])
+        fail($sformatf("held beat: ing_ready %0d in the cycle from edge a+%0d, expected %0d", ready[k], k, ready_expected[k]));
+    if (beat_edges[4] != start + 8)
+      fail($sformatf("held beat: beat 4 accepted at %s, expected a+8", edge_name(beat_edges[4], start)));
+
+    // Writes to lines 1 to 4 without delay, line 5 one cycle after the entry
+    // of line 1 frees at a+8
+    foreach (writes[w]) begin
+      int expected;
+      expected = (w < 4) ? w + 4 : 9;
+      ack_from = (writes[w].ack_edge < 0) ? -1 : writes[w].ack_edge - 1;
+      if (ack_from != start + expected)
+        fail($sformatf("held beat: write to line %0d acknowledged in the cycle from %s, expected a+%0d",
+                       writes[w].line, edge_name(ack_from, start), expected));
+    end
+
+    // A second page without writes, so both slot-map banks are used
+    realistic_page(1, page);
+    send_page(page);
+    wait_idle();
+    if (pages_checked != 2) fail($sformatf("%0d pages checked, 2 sent", pages_checked));
+    if (pages_exact != 2) fail($sformatf("%0d of 2 pages matched against the model", pages_exact));
+  endtask
+
   // Lines 0 to 59 in four groups near bases A1 to A4, lines 60 to 63 near
   // B, every first segment in its own bucket. Host writes move about 40 of
   // the first 60 lines near B after their scoring reads, so the picks must
@@ -1694,19 +1777,20 @@ module prc_tb;
     step(3);
 
     case (test_name)
-      "workload":     run_workload();
-      "patterns":     run_patterns();
-      "config":       run_config();
-      "backpressure": run_backpressure();
-      "fill_writes":  run_fill_writes();
-      "phase_writes": run_phase_writes();
-      "restarts":     run_restarts();
-      "dirty_sweep":  run_dirty_sweep();
-      "fill_race":    run_fill_race();
-      "rescore_picks": run_rescore_picks();
-      "reset":        run_reset();
-      "random":       run_random();
-      default:        fail($sformatf("unknown test %s", test_name));
+      "workload":       run_workload();
+      "patterns":       run_patterns();
+      "config":         run_config();
+      "backpressure":   run_backpressure();
+      "fill_writes":    run_fill_writes();
+      "phase_writes":   run_phase_writes();
+      "restarts":       run_restarts();
+      "dirty_sweep":    run_dirty_sweep();
+      "fill_race":      run_fill_race();
+      "rescore_picks":  run_rescore_picks();
+      "held_beat_wait": run_held_beat_wait();
+      "reset":          run_reset();
+      "random":         run_random();
+      default:          fail($sformatf("unknown test %s", test_name));
     endcase
     step(10);
     if (outstanding.size() != 0) fail("writes left without an acknowledge");
