@@ -1384,6 +1384,12 @@ Run                      Content
                          near a fifth, then about 40 lines rewritten near the
                          fifth after their scoring reads, so that one restart
                          must change the picks
+``+test=held_beat_wait`` after reset, writes to lines 1 to 5 of page 0 from
+                         the edge after its first beat, so that the fifth
+                         write enters W to wait for an entry while beat 3 is
+                         held for a commit, checking ``ing_ready`` in each
+                         cycle, the acceptance of beat 4 at the edge after
+                         the last commit and each write's acknowledge cycle
 =======================  =====================================================
 
 Every run classifies each write at acceptance as within the channel rule of
@@ -1393,19 +1399,23 @@ waited for an early-write entry at most 4 cycles after the edge that freed an
 entry. The bench rebuilds the table from the ports to find that edge. The runs
 ``phase_writes``, ``reset`` and ``random`` also make early writes for the next
 page, to test the safe handling outside the rule. ``make -f tb/tb.mk bench``
-runs all 13 runs, with two checks bound into the RTL: the early-write table
-is empty once the page is filled, and each of the 27 macro clock pins rises
-at a block clock edge exactly when its port's enable is high (6.2), outside
-shift. Sign-off runs 12 of them, all but the second random seed, on the RTL
-and on both netlists, without the bound checks, since its bench file list
-holds only the package and the bench.
+runs all 14 runs, with three checks bound into the RTL: the early-write table
+is empty once the page is filled, a merged commit happens at an edge exactly
+when ``commit_next`` was high in the cycle before, and each of the 27 macro
+clock pins rises at a block clock edge exactly when its port's enable is high
+(6.2), outside shift. Sign-off runs the same 14 runs on the RTL and on both
+netlists, without the bound checks, since its bench file list holds only the
+package and the bench. Its ``design`` check allows twelve runs at most and
+fails on the fourteen (``signoff/pending``).
 
 Each bench check is seen to fail once. ``make -f tb/tb.mk bench-faults`` alters
 what the bench observes, one fault a run, and ``make -f tb/tb.mk
 bench-design-faults`` runs the bench on patched copies of the RTL kept under
 ``tests/cases/``: a filled check one cycle stale, which ``fill_race`` catches
-by the bytes left in the next page and by the table check, and a rescore
-sweep that writes no cost row, which ``rescore_picks`` catches by the header
+by the bytes left in the next page and by the table check, a ``commit_next``
+that ignores the stall of a write entering W, which ``held_beat_wait`` catches
+by ``ing_ready``, by beat 4 and by the commit check, a rescore sweep that
+writes no cost row, which ``rescore_picks`` catches by the header
 bases, and an ENCODE that starts without waiting for the egress to go idle,
 which ``config`` catches through its 1,200-cycle stall over a trailer, and
 page macro write gates held open, which the gate check catches in
