@@ -54,7 +54,26 @@ for {set round 1} {$round <= $rounds} {incr round} {
 # global route of the same tree kept it on M6 and M7. Every net is therefore
 # routed once more from scratch, and the estimate is read again.
 global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_final.rpt
-prc_grt_figures "new route"
+set figures [prc_grt_figures "new route"]
+
+# The new route can undo what the rounds repaired. In run R23 its estimate
+# held 128 slew misses and 60 setup endpoints where round 2 had left 28 and
+# 16, and the routed extraction then read 185 slew misses, some of them at
+# 114 to 194 ps behind drivers that the net ECO cannot resize. One more
+# round therefore repairs on the new route. Its incremental route takes only
+# the repaired nets, and the trunk nets are checked below as before.
+if {[dict get $figures slew] > 0 || [dict get $figures cap] > 0
+    || [dict get $figures setup_endpoints] > 0 || [dict get $figures hold_endpoints] > 0} {
+    repair_design_helper
+    repair_timing_helper
+
+    global_route -start_incremental
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_new_route.rpt
+
+    prc_grt_figures "new route repaired"
+}
 
 # ----------------------------------------------------------------------------
 # Trunk nets off M6 and M7
