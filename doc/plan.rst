@@ -1340,57 +1340,57 @@ bit for bit against the model applied to the final content with the candidates
 as they arrived. Every run ends with ``BENCH PASS`` or fails. Its runs are
 listed below, and more may be added.
 
-=======================  =====================================================
-Run                      Content
-=======================  =====================================================
-``+test=workload``       8 pages at full rate with no stall and no host write,
-                         which prints ``FIGURE page_cycles N`` and gives the
-                         activity for power
-``+test=patterns``       zero, incompressible, duplicate and colliding lines,
-                         every scheme, pages with C = 1 to 4 after C = 64, the
-                         first page after reset, and a reset with the costs of
-                         64 candidates left in the cost store
-``+test=config``         scheme masks, tags and unknown register numbers,
-                         packets within FILL, tag changes between pages under
-                         egress stalls over the trailer
-``+test=backpressure``   egress ready 10% to 80% of the cycles and gaps in the
-                         ingress
-``+test=fill_writes``    writes to 1, 4 and 5 distinct unfilled lines and to a
-                         half-filled line, with partial and full byte enables,
-                         the fifth line waiting for an entry
-``+test=phase_writes``   writes in SCORE and SELECT, after the close, to older
-                         pages, and to the next page before its first data
-                         beat and while the ingress is held between pages
-``+test=restarts``       writes that cause one and two restarts and forced raw
-                         lines, and writes taken in the last cycle before a
-                         drain
-``+test=dirty_sweep``    a write to line 20 swept across the first scoring read
-                         of that line, checking the restart count and that the
-                         header delay changes at one offset only
-``+test=reset``          reset of 1 to 5 sampled edges in FILL with a write in
-                         flight, in SCORE, SELECT, the drain, the data and the
-                         stalled trailer, with a write waiting for the next
-                         page and when idle, then an access in the first cycle
-                         after it and the first page after reset
-``+test=random``         random pages, packets, writes to the last, open and
-                         next pages, and stalls on both sides, run with two
-                         seeds
-``+test=fill_race``      a write to line 10 swept from 5 edges before to 5
-                         edges after the write of its second half, one offset
-                         a page, each page followed by one without writes to
-                         that line, whose line 10 must hold no byte of the
-                         page before
-``+test=rescore_picks``  lines in four groups near four bases and four lines
-                         near a fifth, then about 40 lines rewritten near the
-                         fifth after their scoring reads, so that one restart
-                         must change the picks
-``+test=held_beat_wait`` after reset, writes to lines 1 to 5 of page 0 from
-                         the edge after its first beat, so that the fifth
-                         write enters W to wait for an entry while beat 3 is
-                         held for a commit, checking ``ing_ready`` in each
-                         cycle, the acceptance of beat 4 at the edge after
-                         the last commit and each write's acknowledge cycle
-=======================  =====================================================
+=========================  =====================================================
+Run                        Content
+=========================  =====================================================
+``+test=workload``         8 pages at full rate with no stall and no host write,
+                           which prints ``FIGURE page_cycles N`` and gives the
+                           activity for power
+``+test=patterns``         zero, incompressible, duplicate and colliding lines,
+                           every scheme, pages with C = 1 to 4 after C = 64, the
+                           first page after reset, and a reset with the costs of
+                           64 candidates left in the cost store
+``+test=config``           scheme masks, tags and unknown register numbers,
+                           packets within FILL, tag changes between pages under
+                           egress stalls over the trailer
+``+test=backpressure``     egress ready 10% to 80% of the cycles and gaps in the
+                           ingress
+``+test=fill_writes``      writes to 1, 4 and 5 distinct unfilled lines and to a
+                           half-filled line, with partial and full byte enables,
+                           the fifth line waiting for an entry
+``+test=phase_writes``     writes in SCORE and SELECT, after the close, to older
+                           pages, and to the next page before its first data
+                           beat and while the ingress is held between pages
+``+test=restarts``         writes that cause one and two restarts and forced raw
+                           lines, and writes taken in the last cycle before a
+                           drain
+``+test=dirty_sweep``      a write to line 20 swept across the first scoring read
+                           of that line, checking the restart count and that the
+                           header delay changes at one offset only
+``+test=reset``            reset of 1 to 5 sampled edges in FILL with a write in
+                           flight, in SCORE, SELECT, the drain, the data and the
+                           stalled trailer, with a write waiting for the next
+                           page and when idle, then an access in the first cycle
+                           after it and the first page after reset
+``+test=random``           random pages, packets, writes to the last, open and
+                           next pages, and stalls on both sides, run with two
+                           seeds
+``+test=fill_race``        a write to line 10 swept from 5 edges before to 5
+                           edges after the write of its second half, one offset
+                           a page, each page followed by one without writes to
+                           that line, whose line 10 must hold no byte of the
+                           page before
+``+test=rescore_picks``    lines in four groups near four bases and four lines
+                           near a fifth, then about 40 lines rewritten near the
+                           fifth after their scoring reads, so that one restart
+                           must change the picks
+``+test=held_beat_wait``   after reset, writes to lines 1 to 5 of page 0 from
+                           the edge after its first beat, so that the fifth
+                           write enters W to wait for an entry while beat 3 is
+                           held for a commit, checking ``ing_ready`` in each
+                           cycle, the acceptance of beat 4 at the edge after
+                           the last commit and each write's acknowledge cycle
+=========================  =====================================================
 
 Every run classifies each write at acceptance as within the channel rule of
 section 4.2 or as an early write for the next page. A write within the rule
