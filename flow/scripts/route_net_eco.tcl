@@ -440,6 +440,31 @@ if {$message ne ""} {
     exit 1
 }
 set reroute [dict merge $reroute $access_nets]
+
+# Nets at the markers that detailed routing left (its last report), whose
+# wires a one-net route can lay again. In runs R23 and R24 such a marker
+# was an M4 wire of u_page_buffer/net30268 too close to the notch's
+# obstruction, which ten more passes of the main route did not move.
+set route_report $::env(REPORTS_DIR)/5_route_drc.rpt
+if {![file isfile $route_report]} {
+    puts "FAIL: ECO: no detailed route report at $route_report"
+    exit 1
+}
+set handle [open $route_report]
+while {[gets $handle line] >= 0} {
+    if {![regexp {^\s*srcs:} $line]} continue
+    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            close $handle
+            puts "FAIL: ECO: net $name of $route_report not found"
+            exit 1
+        }
+        dict set reroute $name $net
+        puts "ECO route marker net $name"
+    }
+}
+close $handle
 dict for {name entry} $resized {
     if {[eco_same_footprint {*}$entry] && ![dict exists $moved $name]} continue
     foreach iterm [[$block findInst $name] getITerms] {
