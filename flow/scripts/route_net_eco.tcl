@@ -188,6 +188,7 @@ proc eco_design_slew_limit {} {
 }
 
 set resized [dict create]
+set clock_pinned [dict create]
 foreach kind {slew capacitance} {
     if {$kind eq "slew"} {
         set design_limit [eco_design_slew_limit]
@@ -220,7 +221,23 @@ foreach kind {slew capacitance} {
         # slew, if it is under the limit or better than the driver
         set chosen ""
         set best   ""
-        foreach master [eco_candidates $inst] {
+        set candidates [eco_candidates $inst]
+
+        # A cell on a clock net (a register) keeps its outline. A larger one
+        # would move in legalisation, and the clock net is never routed again.
+        set on_clock 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { set on_clock 1 }
+        }
+        if {$on_clock} {
+            set candidates [lmap master $candidates {
+                if {![eco_same_footprint [$old getName] [$master getName]]} continue
+                set master
+            }]
+        }
+
+        foreach master $candidates {
             replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */[$master getName]] 0]
             set slew [eco_net_slew $inst]
             if {$best eq "" || $slew < [lindex $best 1]} { set best [list $master $slew] }
@@ -244,6 +261,7 @@ foreach kind {slew capacitance} {
         }
         replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */[$chosen getName]] 0]
         dict set resized [$inst getName] [list [$old getName] [$chosen getName]]
+        if {$on_clock} { dict set clock_pinned [$inst getName] 1 }
         puts [format "ECO resize %s %s -> %s for %s at %s: %.1f -> %.1f ps on this extraction" \
             [$inst getName] [$old getName] [$chosen getName] $kind $pin $before [eco_net_slew $inst]]
     }
@@ -387,7 +405,8 @@ if {[dict size $resized] == 0 && [dict size $shifted] == 0} {
 
 set status [dict create]
 foreach inst [$block getInsts] {
-    if {[dict exists $resized [$inst getName]] && ![dict exists $shifted [$inst getName]]} continue
+    if {[dict exists $resized [$inst getName]] && ![dict exists $shifted [$inst getName]]
+        && ![dict exists $clock_pinned [$inst getName]]} continue
     set placement [$inst getPlacementStatus]
     if {$placement in {PLACED}} {
         dict set status [$inst getName] $placement
@@ -453,18 +472,8 @@ dict for {name entry} $resized {
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set reroute [$net getName] $net }
     }
 }
-# A clock net is routed again only where a shifted cell or a moved register
-# is on it. A register's clock net is a leaf net of the tree.
-set clock_allowed $marker_nets
-dict for {name entry} $moved {
-    foreach iterm [[$block findInst $name] getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [$iterm isInputSignal]} {
-            dict set clock_allowed [$net getName] $net
-        }
-    }
-}
-set message [eco_reroute_check $reroute $clock_allowed]
+# A clock net is routed again only where a shifted cell is on it
+set message [eco_reroute_check $reroute $marker_nets]
 if {$message ne ""} {
     puts "FAIL: ECO: $message"
     exit 1
