@@ -590,3 +590,14 @@ answer and the run that covers each.
      - The tree stage logs each moved tap, its edge and both lengths. No
        own check reads that log, and none is planned.
      - None.
+   * - DR50
+     - ``ing_ready`` fell for a cycle in which the holding register could
+       take a beat, when a merged write entered W to wait for an
+       early-write entry while a beat was held, because ``commit_next``
+       predicted a commit from ``check_merged`` alone.
+     - moderate
+     - ``commit_next`` counts the stall of the write that enters W: its
+       line unfilled, no entry holding it and all four entries taken after
+       the edge, counting the entry that the edge's commit takes.
+     - ``held_beat_wait`` and the bound commit-prediction check (11.1 of
+       the specification).

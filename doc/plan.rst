@@ -920,7 +920,10 @@ Global route is given M6 and M7 for the clock nets above the leaf drivers
 repair round do not keep them: in trial E8 the trunk net of tap 4 came out
 of them with 120 of its 155 um on M2 to M5, where a new route of the tree
 stage's database alone had kept it on M6 and M7. After the last round every
-net is therefore routed again from scratch. In runs R18 and R19 that new
+net is therefore routed again from scratch, and one more round repairs on
+that new route's estimate, whose incremental route takes only the repaired
+nets (in run R24 it took the estimate from -25.5 ps and 128 slew misses to
++12.7 ps and 15). In runs R18 and R19 that new
 route still left the same net with 27.8% of its 143 um on M6 and M7, on a
 shorter path. Scratch routes of the same database put it there with and
 without pin access, and with the clock nets routed alone on an otherwise
