@@ -175,18 +175,18 @@ pin as well.
 2.2 Insertion delay
 -------------------
 
-The insertion delay of run R17 was measured by ``make
-clock-tree-report`` on the routed database and its extraction, one corner in
-each session, as below. The spread at the port registers covers the
-registers that a port reaches or is reached from.
+The insertion delay of run R24 was measured by ``make clock-tree-report``
+on the final database and its extraction, one corner in each session, as
+below. The spread at the port registers covers the registers that a port
+reaches or is reached from.
 
 =================================  ==========================  ==========================
 Figure, ps                         SS, aged                    FF
 =================================  ==========================  ==========================
-shortest insertion delay           291.5                       175.2
-longest insertion delay            353.5                       226.9
-mean arrival at the registers      315.9                       193.1
-spread at the port registers       48.9                        39.8
+shortest insertion delay           287.5                       172.1
+longest insertion delay            348.9                       216.9
+mean arrival at the registers      314.4                       191.3
+spread at the port registers       52.7                        36.4
 =================================  ==========================  ==========================
 
 The port budgets of section 4 count from the mean arrival at the registers,
@@ -327,30 +327,30 @@ inverts at each stage, and an inverter that repair put into a scan link
 inverts it once more. The polarity of each chain is therefore given below
 with its length.
 
-Run R16 has 11,031 scan flops, in the chains below, as R15 had.
-Lengths and polarities (true or inverted) were traced on its final netlist by
-``make scan-shift-final``.
+Run R24 has 11,031 scan flops, in the chains below. Lengths and polarities
+(true or inverted) were traced on its final netlist by ``make
+scan-shift-final``.
 
 =====  ========================  ============================
 Chain  Length                    ``scan_out`` against
                                  ``scan_in``
 =====  ========================  ============================
-0      690      true
-1      690      true
-2      690      true
-3      690      true
-4      690      true
-5      690      true
-6      690      true
-7      689      inverted
-8      689      inverted
-9      689      inverted
-10     689     inverted
-11     689     inverted
-12     689     inverted
-13     689     inverted
-14     689     inverted
-15     689     inverted
+0      690                       true
+1      690                       true
+2      690                       true
+3      690                       true
+4      689                       inverted
+5      690                       true
+6      690                       true
+7      690                       true
+8      689                       inverted
+9      689                       inverted
+10     689                       inverted
+11     689                       inverted
+12     689                       inverted
+13     689                       inverted
+14     689                       inverted
+15     689                       inverted
 =====  ========================  ============================
 
 The order of the flops in a chain is read from the scan-inserted netlist by
@@ -401,24 +401,22 @@ them, so the drop in the chip's grid and bumps above them comes on top.
 6.3 Power and drop
 ------------------
 
-Sign-off's ``power`` and ``ir`` checks of run R16 give the
-figures below, with the workload ``test=workload``, seed 1 (8 pages at full
-rate). Runs R9 and R15 are shown for comparison.
+Sign-off's ``power`` and ``ir`` checks of run R24 give the figures below,
+with the workload ``test=workload``, seed 1 (8 pages at full rate).
 
-=======================================  ======  =======  =======
-Figure                                   Run R9  Run R15  Run R16
-=======================================  ======  =======  =======
-power at the workload, mW                121     62.8     62.9
-of which in the macros, mW               102     43.1     43.1
-static drop on ``VDD``, % of the rail    16.4    2.03     2.42
-static drop on ``VSS``, % of the rail    13.3    2.08     2.00
-share of the 2.5% limit, ``VDD``, %      656     81       97
-share of the 2.5% limit, ``VSS``, %      532     83       80
-=======================================  ======  =======  =======
+=======================================  =======
+Figure                                   Run R24
+=======================================  =======
+power at the workload, mW                63.0
+of which in the macros, mW               43.1
+static drop on ``VDD``, % of the rail    1.72
+static drop on ``VSS``, % of the rail    1.50
+share of the 2.5% limit, ``VDD``, %      69
+share of the 2.5% limit, ``VSS``, %      60
+=======================================  =======
 
-The VDD peak of R16 is at the macro tap beside tap 14's buffer
-(``clkmacro_tap_7``), an ungated BUFx24, so the block's own drop leaves
-little room there for the drop in the chip's grid and bumps above it.
+The VDD peak of R24 (12.0 mV) is at tap 15's buffer (``clock_tap_15_0``),
+and the VSS peak (10.5 mV) at ``clock_branch_14_6``.
 
 The macro power is the specification's macro power (19.8 mW in all) added to
 the power of the macros' Liberty, whose clock energy of 1.345 pJ an edge comes
@@ -470,18 +468,22 @@ results::
 8. Open items
 =============
 
-The block is signed off: run R17 ends in SIGNOFF PASS, and no sign-off
-row stands in ``signoff/pending``. Two of the project's own reports stay
-open there under their own keys, outside sign-off.
+The block is not signed off. Sign-off of run R24 ends in SIGNOFF FAIL, and
+the rows below stand in ``signoff/pending``, two of them under the
+project's own keys, outside sign-off.
 
-===================================  ==============================  ==========================================
-Row                                  Subject                         Run R17
-===================================  ==============================  ==========================================
-``own:clock-tree-report:slew``       slew at every tree pin, 60 ps   67.8 ps at SS, 65.0 ps at FF at tap 14's
-                                                                     branch buffers
-``own:clock-trunk-report:below-M6``  trunk wire on M6 and M7         95.5% of 4,558 um, 205 um below M6
-===================================  ==============================  ==========================================
+=====================================  ==============================  ==========================================
+Row                                    Subject                         Run R24
+=====================================  ==============================  ==========================================
+``prc:electrical:slew/*``              data slew, 90 ps                3 pins at SS (100.0 ps at
+                                                                       ``u_host_write/wire47574/A``), 16 at FF
+                                                                       (96.4 ps on ``u_page_buffer/net25605``)
+``prc:design:bench/runs``              bench runs, twelve at most      14 runs
+``own:clock-tree-report:slew``         slew at every tree pin, 60 ps   67.5 ps at SS, 61.3 ps at FF at
+                                                                       ``clkmacro_tap_10/A``
+``own:clock-trunk-report:below-M6``    trunk wire on M6 and M7         95.8% of 4,488 um, 190 um below M6
+=====================================  ==============================  ==========================================
 
 Sign-off judges clock slew at the register pins at TT, where the worst is
-33.3 ps. The worst data slew, 89.0 ps at SS against 90 ps, lies inside the
-block, and the input and output transitions at the ports meet the limit.
+55.3 ps. The slew misses lie inside the block, and the input and output
+transitions at the ports meet the limit.

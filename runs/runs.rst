@@ -45,6 +45,9 @@ R19   GDS          b9e4689   +15.8      0        +6.7      0         0      n/r 
 R20   GDS          b9e4689   +15.8      0        +6.7      0         0      n/r         77,457   r09_release
 R21   GDS          b9e4689   +15.8      0        +6.7      0         0      n/r         77,457   r09_release
 R22   GDS          b9e4689   +15.8      0        +6.7      0         0      n/r         77,457   r09_release
+R23   ECO          1ef691a   -30.6***   n/r      +3.4***   0         3      n/r         n/r      r10_rtl_repair
+R24   GDS          1ef691a   +15.2      0        +6.9      0         0      n/r         78,300   r10_rtl_repair
+R25   GDS          1ef691a   n/r        n/r      n/r       0         0      n/r         n/r      r10_rtl_repair
 ====  ===========  ========  =========  =======  ========  ========  =====  ==========  =======  ====================
 
 Hold is the worst slack at FF in ps. DRC counts the router's violations; two
@@ -73,7 +76,14 @@ tree stage database (byte for byte R20's) with global route onward at commit
 767e435, which takes the trunk nets' guides from the clock nets routed
 alone; it is signed off. R22 is a clean rebuild of commit 0e0c131 (R21's flow)
 from an empty build folder, with sign-off figures and routed picture the
-same as R21's; it is signed off. Three asterisks mark the
+same as R21's; it is signed off. R23 is a clean build of commit 1ef691a
+(the host-write ready repair) with R22's flow, whose ECO stopped on three
+router markers left by detailed routing; its figures are the ECO's start on
+the extraction. R24's figures are sign-off's, from R23's tree stage with
+global route onward at commit 05f7514; its sign-off failed on data slew at
+SS and FF. R25 is R24's routed database through a net ECO that moved a
+register (b9c0cde, reverted); its sign-off was stopped after a worse slew
+check. Three asterisks mark the
 flow's own figure on the extracted route, with both corners in one session. Area at placement counts standard cells and macros. An asterisk marks the
 routing overflow that global placement estimates (share of congested tiles),
 not a global-route result. "n/r" marks a figure that was not kept.
