@@ -796,9 +796,11 @@ The RTL is frozen at commit 513d8e8, and the outline below, which 50%
 utilization gives on its synthesized netlist (run R4), is fixed from then on.
 The synthesized netlist has 8,064 um2 of standard cells, 831 um2 more once
 the flops are swapped for scan flops, and 3,059 um2 of macros. A later RTL
-change needs a reason from a report, a review or a failing test. One has been
-made since: the macro clock gates of 6.2, for the power and drop of run R9,
-reviewed in the design review's section 3.
+change needs a reason from a report, a review or a failing test. Two have
+been made since: the macro clock gates of 6.2, for the power and drop of run
+R9, reviewed in the design review's section 3, and the host-write commit
+prediction of commit 1ef691a, for a cycle of ``ing_ready`` lost against
+interface 4.3 (DR50).
 
 =====================  ======================================================
 Item                   Value
