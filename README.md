@@ -130,11 +130,12 @@ It calls `make ci`, which runs `signoff run --only lock,design,bench,mutants,cov
 beside synthesis and placement, then `signoff run --early` on the placed
 database and the floorplan and scan check with its failing case. The
 `design` check stands open there on the bench's 14 runs (SIGNOFF PARTIAL,
-exit 0). From a fresh clone with an empty HOME it took 11.8 minutes at
-commit d527505 with 4 flow threads and 3 sign-off jobs beside an 8-thread
-flow run, on this session's machine (24.0 minutes at c61f9c1 with the 8
-flow threads and 7 sign-off jobs that `.ci/run` sets, on an earlier
-session's machine).
+exit 0). From a fresh clone with an empty HOME it passed in 12.2 minutes
+at commit 29020cd with the 8 flow threads and 7 sign-off jobs that
+`.ci/run` sets, with nothing beside it, and in 11.8 minutes at commit
+d527505 with 4 and 3 beside an 8-thread flow run (24.0 minutes at c61f9c1
+on an earlier session's machine). The commits after 29020cd change
+documents only.
 
 The main targets are listed below.
 
