@@ -48,16 +48,14 @@
       "+test=patterns +seed=2",
       "+test=config +seed=3",
       "+test=backpressure +seed=4",
-      "+test=fill_writes +seed=5",
+      "+test=fill_writes,held_beat_wait +seed=5,14",
       "+test=phase_writes +seed=6",
       "+test=restarts +seed=7",
       "+test=dirty_sweep +seed=8",
       "+test=reset +seed=9",
-      "+test=random +seed=10",
-      "+test=random +seed=11",
+      "+test=random,random +seed=10,11",
       "+test=fill_race +seed=12",
-      "+test=rescore_picks +seed=13",
-      "+test=held_beat_wait +seed=14"
+      "+test=rescore_picks +seed=13"
     ]
   },
   "spec": "doc/plan.rst",

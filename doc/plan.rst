@@ -1342,60 +1342,80 @@ than the RTL's author. Without host writes it checks every egress page bit for
 bit against the model. With host writes it checks that the page decompresses
 to the final content, and when no line was forced raw, it also checks the page
 bit for bit against the model applied to the final content with the candidates
-as they arrived. Every run ends with ``BENCH PASS`` or fails. Its runs are
-listed below, and more may be added.
+as they arrived. Every run ends with ``BENCH PASS`` or fails. The twelve runs
+are listed in the table below.
 
-=========================  =====================================================
-Run                        Content
-=========================  =====================================================
-``+test=workload``         8 pages at full rate with no stall and no host write,
-                           which prints ``FIGURE page_cycles N`` and gives the
-                           activity for power
-``+test=patterns``         zero, incompressible, duplicate and colliding lines,
-                           every scheme, pages with C = 1 to 4 after C = 64, the
-                           first page after reset, and a reset with the costs of
-                           64 candidates left in the cost store
-``+test=config``           scheme masks, tags and unknown register numbers,
-                           packets within FILL, tag changes between pages under
-                           egress stalls over the trailer
-``+test=backpressure``     egress ready 10% to 80% of the cycles and gaps in the
-                           ingress
-``+test=fill_writes``      writes to 1, 4 and 5 distinct unfilled lines and to a
-                           half-filled line, with partial and full byte enables,
-                           the fifth line waiting for an entry
-``+test=phase_writes``     writes in SCORE and SELECT, after the close, to older
-                           pages, and to the next page before its first data
-                           beat and while the ingress is held between pages
-``+test=restarts``         writes that cause one and two restarts and forced raw
-                           lines, and writes taken in the last cycle before a
-                           drain
-``+test=dirty_sweep``      a write to line 20 swept across the first scoring read
-                           of that line, checking the restart count and that the
-                           header delay changes at one offset only
-``+test=reset``            reset of 1 to 5 sampled edges in FILL with a write in
-                           flight, in SCORE, SELECT, the drain, the data and the
-                           stalled trailer, with a write waiting for the next
-                           page and when idle, then an access in the first cycle
-                           after it and the first page after reset
-``+test=random``           random pages, packets, writes to the last, open and
-                           next pages, and stalls on both sides, run with two
-                           seeds
-``+test=fill_race``        a write to line 10 swept from 5 edges before to 5
-                           edges after the write of its second half, one offset
-                           a page, each page followed by one without writes to
-                           that line, whose line 10 must hold no byte of the
-                           page before
-``+test=rescore_picks``    lines in four groups near four bases and four lines
-                           near a fifth, then about 40 lines rewritten near the
-                           fifth after their scoring reads, so that one restart
-                           must change the picks
-``+test=held_beat_wait``   after reset, writes to lines 1 to 5 of page 0 from
-                           the edge after its first beat, so that the fifth
-                           write enters W to wait for an entry while beat 3 is
-                           held for a commit, checking ``ing_ready`` in each
-                           cycle, the acceptance of beat 4 at the edge after
-                           the last commit and each write's acknowledge cycle
-=========================  =====================================================
+======================================  =====  ================================================
+Run                                     Seed   Content
+======================================  =====  ================================================
+``+test=workload``                      1      8 pages at full rate with no stall and no host
+                                               write, which prints ``FIGURE page_cycles N``
+                                               and gives the activity for power
+``+test=patterns``                      2      zero, incompressible, duplicate and colliding
+                                               lines, every scheme, pages with C = 1 to 4
+                                               after C = 64, the first page after reset, and
+                                               a reset with the costs of 64 candidates left
+                                               in the cost store
+``+test=config``                        3      scheme masks, tags and unknown register
+                                               numbers, packets within FILL, tag changes
+                                               between pages under egress stalls over the
+                                               trailer
+``+test=backpressure``                  4      egress ready 10% to 80% of the cycles and gaps
+                                               in the ingress
+``+test=fill_writes,held_beat_wait``    5,14   ``fill_writes`` makes writes to 1, 4 and 5
+                                               distinct unfilled lines and to a half-filled
+                                               line, with partial and full byte enables, the
+                                               fifth line waiting for an entry. After reset,
+                                               ``held_beat_wait`` writes to lines 1 to 5 of
+                                               page 0 from the edge after its first beat, so
+                                               that the fifth write enters W to wait for an
+                                               entry while beat 3 is held for a commit, and
+                                               checks ``ing_ready`` in each cycle, the
+                                               acceptance of beat 4 at the edge after the
+                                               last commit and each write's acknowledge cycle
+``+test=phase_writes``                  6      writes in SCORE and SELECT, after the close, to
+                                               older pages, and to the next page before its
+                                               first data beat and while the ingress is held
+                                               between pages
+``+test=restarts``                      7      writes that cause one and two restarts and
+                                               forced raw lines, and writes taken in the last
+                                               cycle before a drain
+``+test=dirty_sweep``                   8      a write to line 20 swept across the first
+                                               scoring read of that line, checking the restart
+                                               count and that the header delay changes at one
+                                               offset only
+``+test=reset``                         9      reset of 1 to 5 sampled edges in FILL with a
+                                               write in flight, in SCORE, SELECT, the drain,
+                                               the data and the stalled trailer, with a write
+                                               waiting for the next page and when idle, then
+                                               an access in the first cycle after it and the
+                                               first page after reset
+``+test=random,random``                 10,11  random pages, packets, writes to the last, open
+                                               and next pages, and stalls on both sides, once
+                                               with each seed
+``+test=fill_race``                     12     a write to line 10 swept from 5 edges before to
+                                               5 edges after the write of its second half, one
+                                               offset a page, each page followed by one
+                                               without writes to that line, whose line 10 must
+                                               hold no byte of the page before
+``+test=rescore_picks``                 13     lines in four groups near four bases and four
+                                               lines near a fifth, then about 40 lines
+                                               rewritten near the fifth after their scoring
+                                               reads, so that one restart must change the
+                                               picks
+======================================  =====  ================================================
+
+A run can hold several parts, named by comma lists of equal length in
+``+test`` and ``+seed``, which are run one after another in one simulation.
+Before each part the block is reset as at the start of a run (``rst_n`` low
+for 4 edges and released 3 edges before the first stimulus), every mirror,
+queue, counter and driver of the bench returns to its initial value, and
+``$urandom`` is reseeded with the part's seed. A part therefore drives the same
+stimulus, cycle for cycle, as its run alone. Each part prints its own ``test``
+line and summary, and fails when it checks no page or leaves a write without an
+acknowledge. The verdict is printed once, after the last part, and a failure in
+any part fails the run. Sign-off allows twelve runs at most, so a new test is
+added as a part of a run.
 
 Every run classifies each write at acceptance as within the channel rule of
 section 4.2 or as an early write for the next page. A write within the rule
@@ -1404,14 +1424,14 @@ waited for an early-write entry at most 4 cycles after the edge that freed an
 entry. The bench rebuilds the table from the ports to find that edge. The runs
 ``phase_writes``, ``reset`` and ``random`` also make early writes for the next
 page, to test the safe handling outside the rule. ``make -f tb/tb.mk bench``
-runs all 14 runs, with three checks bound into the RTL: the early-write table
-is empty once the page is filled, a merged commit happens at an edge exactly
-when ``commit_next`` was high in the cycle before, and each of the 27 macro
-clock pins rises at a block clock edge exactly when its port's enable is high
-(6.2), outside shift. Sign-off runs the same 14 runs on the RTL and on both
-netlists, without the bound checks, since its bench file list holds only the
-package and the bench. Its ``design`` check allows twelve runs at most and
-fails on the fourteen (``signoff/pending``).
+runs all twelve runs, with three checks bound into the RTL: the early-write
+table is empty once the page is filled, a merged commit happens at an edge
+exactly when ``commit_next`` was high in the cycle before, and each of the 27
+macro clock pins rises at a block clock edge exactly when its port's enable is
+high (6.2), outside shift. The bound checks run through the resets between
+parts and print their summary once, at the end of the run. Sign-off runs the
+same twelve runs on the RTL and on both netlists, without the bound checks,
+since its bench file list holds only the package and the bench.
 
 Each bench check is seen to fail once. ``make -f tb/tb.mk bench-faults`` alters
 what the bench observes, one fault a run, and ``make -f tb/tb.mk

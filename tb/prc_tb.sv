@@ -140,7 +140,11 @@ module prc_tb;
 
   string       test_name = "workload";
   int          seed      = 1;
+
+  // Failures of the part and of the whole run
   int          errors    = 0;
+  int          run_errors = 0;
+
   int          cycle     = 0;
   int          max_cycles = 400000;
   bit          trace      = 1'b0;
@@ -236,6 +240,7 @@ module prc_tb;
 
   function automatic void fail(string message);
     errors++;
+    run_errors++;
     if (errors <= 20) $display("BENCH FAIL: cycle %0d: %s", cycle, message);
     if (errors == 20) $display("BENCH FAIL: further failures not printed");
   endfunction
@@ -838,10 +843,12 @@ module prc_tb;
 
     if (cycle >= max_cycles) begin
       fail("watchdog: cycle limit reached");
+      part_summary();
       finish_run();
     end
     if (cycle - last_activity > 20000) begin
       fail("watchdog: no transfer for 20000 cycles");
+      part_summary();
       finish_run();
     end
   end
@@ -1744,56 +1751,198 @@ module prc_tb;
   // ==========================================================================
 
   // Checks bound into the RTL wait on run_done to print their summaries and
-  // failures, which must come ahead of the verdict.
+  // failures, which must come ahead of the verdict. It is raised once, after
+  // the last part.
   event run_done;
 
-  task automatic finish_run();
-    -> run_done;
-    #0;
+  string run_tests = "workload";
+
+  function automatic void split_list(string text, ref string items [$]);
+    int start;
+    items.delete();
+    start = 0;
+    for (int k = 0; k <= text.len(); k++)
+      if (k == text.len() || text[k] == ",") begin
+        items.push_back(text.substr(start, k - 1));
+        start = k + 1;
+      end
+  endfunction
+
+  function automatic void part_summary();
+    if (pages_checked == 0) fail("no page checked");
     $display("pages %0d (exact %0d), restarts 0/1/2: %0d/%0d/%0d, forced raw lines %0d, writes %0d (within the contract %0d, early for the next page %0d, merged %0d, unmerged %0d, latency checked %0d, entry waits %0d at most %0d cycles after the free, held back %0d), drain writes %0d, worst page %0d cycles, worst trailer %0d cycles (%0d timed)",
              pages_checked, pages_exact, restart_pages[0], restart_pages[1], restart_pages[2], forced_raw_lines,
              writes_accepted, writes_in_contract, writes_early_next, acks_merged, acks_unmerged, acks_checked_latency,
              acks_bound_checked, worst_entry_wait, writes_held_back, drain_writes, worst_page_cycles, trailer_cycles,
              trailers_timed);
-    if (errors == 0 && pages_checked > 0) $display("BENCH PASS");
+  endfunction
+
+  task automatic finish_run();
+    -> run_done;
+    #0;
+    if (run_errors == 0) $display("BENCH PASS");
     else begin
-      $display("BENCH FAIL: %0d failures", errors);
-      $fatal(1, "test %s failed", test_name);
+      $display("BENCH FAIL: %0d failures", run_errors);
+      $fatal(1, "test %s failed", run_tests);
     end
     $finish;
   endtask
 
+  // Every variable back to its declared value, as at time 0
+  function automatic void clear_bench();
+    errors                 = 0;
+    cycle                  = 0;
+
+    rst_sampled_low        = 1'b1;
+    reset_low              = 1;
+    reset_high             = -1;
+    resets_done            = 0;
+    outputs_valid          = 1'b0;
+
+    page_count             = 0;
+    beat_index             = 0;
+    fills_done             = 0;
+    open_page              = null;
+    expected_pages.delete();
+    for (int p = 0; p < 4; p++) page_by_sequence[p] = null;
+    pending_enable         = 8'hff;
+    pending_tag            = 16'h0000;
+
+    outstanding.delete();
+    waiting_writes.delete();
+    all_writes.delete();
+    writes_accepted        = 0;
+    acks_merged            = 0;
+    acks_unmerged          = 0;
+    acks_checked_latency   = 0;
+    acks_bound_checked     = 0;
+    writes_in_contract     = 0;
+    writes_early_next      = 0;
+    writes_held_back       = 0;
+    worst_entry_wait       = 0;
+    last_ack_id            = -1;
+    drain_writes           = 0;
+    prev_hw_ready          = 1'b0;
+    prev_accept_edge       = -10;
+
+    held_beats.delete();
+    table_records.delete();
+    table_lines.delete();
+    last_block_edge        = -10;
+    commit_seen            = 1'b0;
+
+    egress_beats.delete();
+    prev_egr_stalled       = 1'b0;
+    prev_egr_data          = '0;
+    prev_egr_last          = 1'b0;
+    pages_checked          = 0;
+    egress_edges.delete();
+    egress_stalls.delete();
+    egress_stall_count     = 0;
+    trailer_cycles         = 0;
+    trailers_timed         = 0;
+    pages_exact            = 0;
+    restart_pages          = '{0, 0, 0};
+    forced_raw_lines       = 0;
+    worst_page_cycles      = 0;
+    last_page_restarts     = 0;
+    last_page_header_delay = 0;
+    group_delays.delete();
+    last_activity          = 0;
+    ing_ready_rise         = -1;
+    hw_ready_rise          = -1;
+    ing_ready_sampled      = 1'b0;
+
+    ingress_queue.delete();
+    write_queue.delete();
+    ingress_fired          = 1'b0;
+    write_fired            = 1'b0;
+    ingress_busy           = 1'b0;
+    write_busy             = 1'b0;
+    ingress_gap            = 0;
+    ingress_gap_max        = 0;
+    egress_ready_pct       = 100;
+    trailer_stall          = 0;
+    trailer_stalled        = 0;
+    write_stream           = 1'b0;
+    write_stream_page      = 0;
+    write_stream_pct       = 100;
+    write_stream_zero      = 1'b0;
+    write_stream_line      = -1;
+    write_stream_data      = '0;
+    fill_write_count       = 0;
+    page                   = '{default: '0};
+
+    ing_valid              = 1'b0;
+    ing_data               = '0;
+    ing_cfg                = 1'b0;
+    hw_valid               = 1'b0;
+    hw_page                = '0;
+    hw_line                = '0;
+    hw_data                = '0;
+    hw_be                  = '0;
+    egr_ready              = 1'b0;
+    scan_en                = 1'b0;
+    scan_in                = '0;
+  endfunction
+
   initial begin
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
+    string tests [$];
+    string seeds [$];
+    string seed_text;
+
+    seed_text = "1";
+    void'($value$plusargs("test=%s", run_tests));
+    void'($value$plusargs("seed=%s", seed_text));
     trace = $test$plusargs("trace");
     void'($value$plusargs("fault=%s", bench_fault));
-    void'($urandom(seed));
-    $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+    split_list(run_tests, tests);
+    split_list(seed_text, seeds);
+    if (seeds.size() != tests.size()) begin
+      fail($sformatf("%0d tests and %0d seeds in the plusargs", tests.size(), seeds.size()));
+      finish_run();
+    end
 
-    rst_n = 1'b0;
-    step(4);
-    rst_n = 1'b1;
-    step(3);
+    foreach (tests[k]) begin
+      // Parts after the first start just after a falling edge, as the run
+      // does at time 0, so the drivers draw from $urandom in the same order
+      // and a part repeats its run alone.
+      if (k > 0) begin
+        @(negedge clk);
+        #(period_ns / 4.0);
+        clear_bench();
+      end
+      test_name = tests[k];
+      seed      = seeds[k].atoi();
+      void'($urandom(seed));
+      if (tests.size() == 1) $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+      else $display("test %s seed %0d period %0.3f ns, part %0d of %0d", test_name, seed, period_ns, k + 1, tests.size());
 
-    case (test_name)
-      "workload":       run_workload();
-      "patterns":       run_patterns();
-      "config":         run_config();
-      "backpressure":   run_backpressure();
-      "fill_writes":    run_fill_writes();
-      "phase_writes":   run_phase_writes();
-      "restarts":       run_restarts();
-      "dirty_sweep":    run_dirty_sweep();
-      "fill_race":      run_fill_race();
-      "rescore_picks":  run_rescore_picks();
-      "held_beat_wait": run_held_beat_wait();
-      "reset":          run_reset();
-      "random":         run_random();
-      default:          fail($sformatf("unknown test %s", test_name));
-    endcase
-    step(10);
-    if (outstanding.size() != 0) fail("writes left without an acknowledge");
+      rst_n = 1'b0;
+      step(4);
+      rst_n = 1'b1;
+      step(3);
+
+      case (test_name)
+        "workload":       run_workload();
+        "patterns":       run_patterns();
+        "config":         run_config();
+        "backpressure":   run_backpressure();
+        "fill_writes":    run_fill_writes();
+        "phase_writes":   run_phase_writes();
+        "restarts":       run_restarts();
+        "dirty_sweep":    run_dirty_sweep();
+        "fill_race":      run_fill_race();
+        "rescore_picks":  run_rescore_picks();
+        "held_beat_wait": run_held_beat_wait();
+        "reset":          run_reset();
+        "random":         run_random();
+        default:          fail($sformatf("unknown test %s", test_name));
+      endcase
+      step(10);
+      if (outstanding.size() != 0) fail("writes left without an acknowledge");
+      part_summary();
+    end
     finish_run();
   end
 
