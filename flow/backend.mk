@@ -38,6 +38,15 @@ export PRC_CTS_CLUSTER_SPAN   = 40
 export PRC_CTS_BRANCH_REACH   = 4
 export PRC_CTS_CLOCK_LAYER    = M6
 
+# A clock net driven by a buffer or a clock gate is cut in two, its driver
+# twinned, while a load reads over this slew (ps) on the tree stage's
+# estimate at either corner (cts_slew_split.tcl). Run R24's routed
+# extraction read up to 1.37 times the estimate of its tree stage (rebuilt
+# as R26) at a tree pin, 48.8 to 67.0 ps at clock_branch_14_3/A at SS, so
+# the target is the 60 ps limit over 1.37.
+export PRC_CTS_SPLIT_SLEW     = 43
+export PRC_CTS_SPLIT_PASSES   = 4
+
 # The macros' clock pins are kept off the tree and hung on it afterwards,
 # each behind a buffer of its own (cts_detach.tcl, cts_macro_clocks.tcl).
 # Port budgets follow the built tree, so the SDC is sourced again after it
@@ -50,6 +59,14 @@ export PRC_CTS_CLOCK_LAYER    = M6
 # Slew and capacitance repair take the margin of config.mk's placement
 # section at every stage.
 export HOLD_SLACK_MARGIN      = 10
+
+# Data nets are held to this many loads from the tree stage on (set by
+# cts_repair.tcl and grt_repair.tcl, not by the SDC). In run R24 a BUFx24
+# drove 52 page-buffer write cells over 23 um; the global-route estimate
+# read 63.0 ps at FF at its farthest load and sign-off 96.4 ps, as the
+# fast corner's pin capacitance is 20% above the slow one's and the routed
+# wire carries it. In run R26's placement 116 data nets have more loads.
+export PRC_MAX_FANOUT         = 24
 export SKIP_REPORT_METRICS    = 1
 
 # ----------------------------------------------------------------------------
@@ -69,6 +86,10 @@ export GLOBAL_ROUTE_ARGS      = -congestion_iterations 10 -congestion_report_ite
 # (grt_layers.tcl sets it). At the tree stage a margin of 20 ps left 345
 # endpoints to repair and ran hold repair out of buffers.
 export SKIP_INCREMENTAL_REPAIR = 0
+
+# Buffer put beside a register whose output reads over the repair target
+# after the new route (grt_repair.tcl)
+export PRC_GRT_REGISTER_BUFFER = BUFx4f_ASAP7_75t_L
 export PRC_GRT_SETUP_MARGIN    = 15
 
 # ORFS's single repair at global route ends with a legalisation and an

@@ -70,7 +70,8 @@ PRC_ECO_SETTINGS   = sed '/^\# Finishing$$/,$$d' $(PRC_FLOW_SRC)/backend.mk; ech
 
 PRC_CTS_IN       = $(PRC_STAMPS)/place.sha $(PRC_REPO)/constraints/prc_func.sdc \
                    $(addprefix $(PRC_FLOW_SRC)/scripts/,cts_tree.tcl cts_gate_clones.tcl cts_detach.tcl \
-                     cts_scan_restitch.tcl cts_macro_clocks.tcl cts_repair.tcl)
+                     cts_scan_restitch.tcl cts_macro_clocks.tcl cts_repair.tcl \
+                     cts_slew_split.tcl cts_slew_read.tcl clock_trunk_nets.tcl)
 PRC_GRT_IN       = $(PRC_STAMPS)/cts.sha $(addprefix $(PRC_FLOW_SRC)/scripts/,grt_layers.tcl layer_rc.tcl grt_repair.tcl \
                      clock_trunk_nets.tcl grt_trunk_guides.tcl)
 PRC_ROUTE_IN     = $(PRC_STAMPS)/grt.sha

@@ -10,6 +10,12 @@ source $::env(PRC_SCRIPTS)/cts_macro_clocks.tcl
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# Tree nets over the slew target
+# ----------------------------------------------------------------------------
+
+source $::env(PRC_SCRIPTS)/cts_slew_split.tcl
+
+# ----------------------------------------------------------------------------
 # Port budgets against the built tree
 # ----------------------------------------------------------------------------
 
@@ -33,6 +39,7 @@ report_worst_slack -min
 # the SDC, also reaches every clone's SE pin, so the case is lifted while
 # its net is buffered (228 ps at an SE pin in run R9).
 unset_case_analysis [get_ports scan_en]
+set_max_fanout $::env(PRC_MAX_FANOUT) [current_design]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 source $::env(PRC_SDC_FILE)
 set_propagated_clock [all_clocks]

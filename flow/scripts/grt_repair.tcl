@@ -29,6 +29,17 @@ proc prc_grt_figures {label} {
     return $figures
 }
 
+# The flow's own fanout bound on data nets, set at the tree stage too
+set_max_fanout $::env(PRC_MAX_FANOUT) [current_design]
+
+# The resizer routes its changes incrementally, under the congestion rule of
+# the last global_route call, which ORFS's repair left strict. In trial T1
+# round 1's repair_design stopped there with GRT-0232 (congestion too high,
+# M5 to M7 at 5% adjustment) on a global route without overflow. The rounds
+# therefore allow congestion, as the new route after them does, and leave
+# the overflow to detailed routing.
+grt::set_allow_congestion 1
+
 set rounds $::env(PRC_GRT_REPAIR_ROUNDS)
 set figures [prc_grt_figures "start"]
 for {set round 1} {$round <= $rounds} {incr round} {
@@ -40,10 +51,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
     repair_design_helper
     repair_timing_helper
 
-    global_route -start_incremental
+    global_route -start_incremental -allow_congestion
     detailed_placement
     check_placement -verbose
-    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_round_$round.rpt
+    global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_round_$round.rpt
 
     set figures [prc_grt_figures "round $round"]
 }
@@ -56,21 +67,86 @@ for {set round 1} {$round <= $rounds} {incr round} {
 global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_final.rpt
 set figures [prc_grt_figures "new route"]
 
+# ----------------------------------------------------------------------------
+# Register outputs over the repair target
+# ----------------------------------------------------------------------------
+
+# The scan flops are on the dont-use list, since the scan swap is made by
+# script, so repair_design cannot size a register, and it left the net of
+# u_host_write/port_data[328] at 98.2 ps at SS on this estimate in run R26
+# (sign-off of R24, the same database: 100.0 ps). The net ECO keeps a
+# register to its own outline as well. A register output whose worst load
+# reads over the repair target (the limit less SLEW_MARGIN) at either corner
+# therefore gets a buffer beside the register, which both repairs can size.
+proc prc_design_slew_limit {} {
+    set limits {}
+    set handle [open $::env(PRC_SDC_FILE)]
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^\s*set_max_transition\s+([0-9.]+)\s+\[current_design\]\s*$} $line -> value]} {
+            lappend limits $value
+        }
+    }
+    close $handle
+    if {[llength $limits] != 1} {
+        puts "FAIL: GRT register nets: expected one 'set_max_transition LIMIT \[current_design\]' in $::env(PRC_SDC_FILE), found [llength $limits]"
+        exit 1
+    }
+    return [lindex $limits 0]
+}
+
+set register_target [expr {[prc_design_slew_limit] * (100.0 - $::env(SLEW_MARGIN)) / 100.0}]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set register_nets {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+        set worst 0.0
+        foreach load [[$iterm getNet] getITerms] {
+            if {![$load isInputSignal]} continue
+            set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        if {$worst > $register_target} { lappend register_nets [list $inst $iterm $worst] }
+    }
+}
+# insert_buffer legalises through the detailed placer, which must have run
+# in this session.
+if {[llength $register_nets]} { detailed_placement }
+set register_buffers 0
+foreach entry $register_nets {
+    lassign $entry inst iterm worst
+    set box [$inst getBBox]
+    set point [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    insert_buffer -buffer_cell $::env(PRC_GRT_REGISTER_BUFFER) -net [get_nets -of_objects $pin] \
+        -location $point -buffer_name prc_register_buffer_$register_buffers
+    puts [format "GRT register net %-44s %5.1f ps, buffered" [get_full_name $pin] $worst]
+    incr register_buffers
+}
+puts [format "GRT register nets: %d over %.1f ps, each buffered" $register_buffers $register_target]
+
 # The new route can undo what the rounds repaired. In run R23 its estimate
 # held 128 slew misses and 60 setup endpoints where round 2 had left 28 and
 # 16, and the routed extraction then read 185 slew misses, some of them at
 # 114 to 194 ps behind drivers that the net ECO cannot resize. One more
 # round therefore repairs on the new route. Its incremental route takes only
-# the repaired nets, and the trunk nets are checked below as before.
-if {[dict get $figures slew] > 0 || [dict get $figures cap] > 0
+# the repaired nets, and the trunk nets are checked below as before. Three
+# of the 15 pins that its estimate left over the slew limit in run R26 are
+# at hold buffers that its hold repair added (up to 123.2 ps at SS), so
+# slew is repaired once more after the hold repair.
+if {$register_buffers > 0 || [dict get $figures slew] > 0 || [dict get $figures cap] > 0
     || [dict get $figures setup_endpoints] > 0 || [dict get $figures hold_endpoints] > 0} {
     repair_design_helper
     repair_timing_helper
+    repair_design_helper
 
-    global_route -start_incremental
+    global_route -start_incremental -allow_congestion
     detailed_placement
     check_placement -verbose
-    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_new_route.rpt
+    global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_new_route.rpt
 
     prc_grt_figures "new route repaired"
 }
