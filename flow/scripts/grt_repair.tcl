@@ -95,38 +95,45 @@ proc prc_design_slew_limit {} {
 }
 
 set register_target [expr {[prc_design_slew_limit] * (100.0 - $::env(SLEW_MARGIN)) / 100.0}]
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-set register_nets {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
-        set worst 0.0
-        foreach load [[$iterm getNet] getITerms] {
-            if {![$load isInputSignal]} continue
-            set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
-            set worst [expr {max($worst, [get_property $pin slew_max])}]
+
+proc prc_buffer_registers {label target} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set register_nets {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+            set worst 0.0
+            foreach load [[$iterm getNet] getITerms] {
+                if {![$load isInputSignal]} continue
+                set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+                set worst [expr {max($worst, [get_property $pin slew_max])}]
+            }
+            if {$worst > $target} { lappend register_nets [list $inst $iterm $worst] }
         }
-        if {$worst > $register_target} { lappend register_nets [list $inst $iterm $worst] }
     }
+
+    # insert_buffer legalises through the detailed placer, which must have
+    # run in this session.
+    if {[llength $register_nets]} { detailed_placement }
+    set count 0
+    foreach entry $register_nets {
+        lassign $entry inst iterm worst
+        set box [$inst getBBox]
+        set point [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        insert_buffer -buffer_cell $::env(PRC_GRT_REGISTER_BUFFER) -net [get_nets -of_objects $pin] \
+            -location $point -buffer_name prc_register_${label}_$count
+        puts [format "GRT register net %-44s %5.1f ps, buffered" [get_full_name $pin] $worst]
+        incr count
+    }
+    puts [format "GRT register nets, %s: %d over %.1f ps, each buffered" $label $count $target]
+    return $count
 }
-# insert_buffer legalises through the detailed placer, which must have run
-# in this session.
-if {[llength $register_nets]} { detailed_placement }
-set register_buffers 0
-foreach entry $register_nets {
-    lassign $entry inst iterm worst
-    set box [$inst getBBox]
-    set point [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-    insert_buffer -buffer_cell $::env(PRC_GRT_REGISTER_BUFFER) -net [get_nets -of_objects $pin] \
-        -location $point -buffer_name prc_register_buffer_$register_buffers
-    puts [format "GRT register net %-44s %5.1f ps, buffered" [get_full_name $pin] $worst]
-    incr register_buffers
-}
-puts [format "GRT register nets: %d over %.1f ps, each buffered" $register_buffers $register_target]
+
+set register_buffers [prc_buffer_registers new_route $register_target]
 
 # The new route can undo what the rounds repaired. In run R23 its estimate
 # held 128 slew misses and 60 setup endpoints where round 2 had left 28 and
@@ -149,6 +156,18 @@ if {$register_buffers > 0 || [dict get $figures slew] > 0 || [dict get $figures 
     global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_new_route.rpt
 
     prc_grt_figures "new route repaired"
+}
+
+# The round's slew repair can size up a buffer that a register drives. In
+# trial T1, u_host_write/check_data[333] then read 236.9 ps at SS at its
+# loads on the estimate after the round. Registers over the target are
+# therefore buffered once more, and only their nets are routed again.
+if {[prc_buffer_registers last_round $register_target] > 0} {
+    global_route -start_incremental -allow_congestion
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_register_buffers.rpt
+    prc_grt_figures "registers buffered"
 }
 
 # ----------------------------------------------------------------------------
