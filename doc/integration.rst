@@ -175,7 +175,7 @@ pin as well.
 2.2 Insertion delay
 -------------------
 
-The insertion delay of run R24 was measured by ``make clock-tree-report``
+The insertion delay of run R28 was measured by ``make clock-tree-report``
 on the final database and its extraction, one corner in each session, as
 below. The spread at the port registers covers the registers that a port
 reaches or is reached from.
@@ -183,10 +183,10 @@ reaches or is reached from.
 =================================  ==========================  ==========================
 Figure, ps                         SS, aged                    FF
 =================================  ==========================  ==========================
-shortest insertion delay           287.5                       172.1
-longest insertion delay            348.9                       216.9
-mean arrival at the registers      314.4                       191.3
-spread at the port registers       52.7                        36.4
+shortest insertion delay           284.5                       173.3
+longest insertion delay            350.3                       221.9
+mean arrival at the registers      310.8                       187.8
+spread at the port registers       46.6                        25.2
 =================================  ==========================  ==========================
 
 The port budgets of section 4 count from the mean arrival at the registers,
@@ -327,7 +327,7 @@ inverts at each stage, and an inverter that repair put into a scan link
 inverts it once more. The polarity of each chain is therefore given below
 with its length.
 
-Run R24 has 11,031 scan flops, in the chains below. Lengths and polarities
+Run R28 has 11,031 scan flops, in the chains below. Lengths and polarities
 (true or inverted) were traced on its final netlist by ``make
 scan-shift-final``.
 
@@ -401,22 +401,18 @@ them, so the drop in the chip's grid and bumps above them comes on top.
 6.3 Power and drop
 ------------------
 
-Sign-off's ``power`` and ``ir`` checks of run R24 give the figures below,
+Sign-off's ``power`` and ``ir`` checks of run R28 give the figures below,
 with the workload ``test=workload``, seed 1 (8 pages at full rate).
 
 =======================================  =======
-Figure                                   Run R24
+Figure                                   Run R28
 =======================================  =======
-power at the workload, mW                63.0
+power at the workload, mW                63.1
 of which in the macros, mW               43.1
-static drop on ``VDD``, % of the rail    1.72
-static drop on ``VSS``, % of the rail    1.50
-share of the 2.5% limit, ``VDD``, %      69
-share of the 2.5% limit, ``VSS``, %      60
+static drop, worst rail, mV              12.3
+static drop, worst rail, % of the rail   1.75
+share of the 2.5% limit, %               70
 =======================================  =======
-
-The VDD peak of R24 (12.0 mV) is at tap 15's buffer (``clock_tap_15_0``),
-and the VSS peak (10.5 mV) at ``clock_branch_14_6``.
 
 The macro power is the specification's macro power (19.8 mW in all) added to
 the power of the macros' Liberty, whose clock energy of 1.345 pJ an edge comes
@@ -468,22 +464,25 @@ results::
 8. Open items
 =============
 
-The block is not signed off. Sign-off of run R24 ends in SIGNOFF FAIL, and
+The block is not signed off. Sign-off of run R28 ends in SIGNOFF FAIL, and
 the rows below stand in ``signoff/pending``, two of them under the
 project's own keys, outside sign-off.
 
 =====================================  ==============================  ==========================================
-Row                                    Subject                         Run R24
+Row                                    Subject                         Run R28
 =====================================  ==============================  ==========================================
-``prc:electrical:slew/*``              data slew, 90 ps                3 pins at SS (100.0 ps at
-                                                                       ``u_host_write/wire47574/A``), 16 at FF
-                                                                       (96.4 ps on ``u_page_buffer/net25605``)
-``prc:design:bench/runs``              bench runs, twelve at most      14 runs
-``own:clock-tree-report:slew``         slew at every tree pin, 60 ps   67.5 ps at SS, 61.3 ps at FF at
-                                                                       ``clkmacro_tap_10/A``
-``own:clock-trunk-report:below-M6``    trunk wire on M6 and M7         95.8% of 4,488 um, 190 um below M6
+``prc:clocks:slew/*``                  clock slew at TT, 60 ps         86.7 ps, 11 register clock pins over, on
+                                                                       leaf nets of page-buffer clock gate clones
+``prc:electrical:slew/*``              data slew, 90 ps                2 pins at SS (95.7 ps, clock pins of
+                                                                       ``u_page_buffer/macro_line[347]`` and
+                                                                       ``[338]``), 2 at FF (92.3 ps at
+                                                                       ``u_encoder/place25936/A``)
+``own:clock-tree-report:slew``         slew at every tree pin, 60 ps   95.7 ps at SS, 83.1 ps at FF at
+                                                                       ``u_page_buffer/macro_line[347]``'s clock
+                                                                       pin
+``own:clock-trunk-report:below-M6``    trunk wire on M6 and M7         95.3% of 4,579 um, 213 um below M6
 =====================================  ==============================  ==========================================
 
 Sign-off judges clock slew at the register pins at TT, where the worst is
-55.3 ps. The slew misses lie inside the block, and the input and output
+86.7 ps. The slew misses lie inside the block, and the input and output
 transitions at the ports meet the limit.

@@ -616,6 +616,19 @@ more wire, and its branch buffers read 53.9 ps at the tree stage. The trunk,
 half and centre buffers stay at their centres, since the ranking cannot see
 their input nets, which would go round the block instead.
 
+Once the macro taps hang on the tree, every clock net driven by a buffer or
+a clock gate is read at both corners on the clock-tree report's estimate
+(clock wire on M6), in a session of its own. A net whose worst load reads
+over 43 ps is cut in two by location, and its driver gets a twin of the same
+cell on the same input nets, each placed at the middle of its half and off
+the macro blocks as a tap is. The net above, which the twin loads, is read
+again in the next pass, for up to four passes, so every sink keeps its
+depth. The target is the 60 ps limit over 1.37, the largest ratio of the
+routed extraction to this estimate at a tree pin in run R24. The counts in the
+table above are those before the split. In run R28 the split added nine
+twins: three trunk buffers, one half buffer, two taps and three leaf
+buffers.
+
 Every clock net above the leaf drivers is meant for M6 and M7, and the tree
 is sized for M6 wire. Global route keeps those nets on M6 and M7, and a
 branch buffer with a single load is set back 4 um toward the middle of its

@@ -48,6 +48,10 @@ R22   GDS          b9e4689   +15.8      0        +6.7      0         0      n/r 
 R23   ECO          1ef691a   -30.6***   n/r      +3.4***   0         3      n/r         n/r      r10_rtl_repair
 R24   GDS          1ef691a   +15.2      0        +6.9      0         0      n/r         78,300   r10_rtl_repair
 R25   GDS          1ef691a   n/r        n/r      n/r       0         0      n/r         n/r      r10_rtl_repair
+R26   global rte   1ef691a   +12.7****  n/r      n/r       0         n/a    n/r         n/r      r11_slew_repair
+T1    global rte   1ef691a   +1.1****   n/r      n/r       0         n/a    n/r         n/r      r11_slew_repair
+R27   global rte   1ef691a   n/r        n/r      n/r       n/r       n/a    n/r         n/r      r11_slew_repair
+R28   GDS          1ef691a   +15.2      0        +8.4      0         0      11,028      78,304   r11_slew_repair
 ====  ===========  ========  =========  =======  ========  ========  =====  ==========  =======  ====================
 
 Hold is the worst slack at FF in ps. DRC counts the router's violations; two
@@ -83,7 +87,14 @@ the extraction. R24's figures are sign-off's, from R23's tree stage with
 global route onward at commit 05f7514; its sign-off failed on data slew at
 SS and FF. R25 is R24's routed database through a net ECO that moved a
 register (b9c0cde, reverted); its sign-off was stopped after a worse slew
-check. Three asterisks mark the
+check. R26 is a clean rebuild of commit 990d701 (R24's flow), stopped in
+detailed routing once its global route had repeated R24's. T1 takes R26's
+placement through the tree stage and global route with the slew fixes, and
+R27 is a clean build of commit 3a738e8, stopped at global route. R28 is a
+clean build of commit c6bec9d from an empty build folder, with sign-off's
+figures; its sign-off failed on clock and data slew. Four
+asterisks mark the flow's global-route estimate after its last repair.
+Three asterisks mark the
 flow's own figure on the extracted route, with both corners in one session. Area at placement counts standard cells and macros. An asterisk marks the
 routing overflow that global placement estimates (share of congested tiles),
 not a global-route result. "n/r" marks a figure that was not kept.
