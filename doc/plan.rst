@@ -629,6 +629,15 @@ table above are those before the split. In run R28 the split added nine
 twins: three trunk buffers, one half buffer, two taps and three leaf
 buffers.
 
+After the last repair at global route, each leaf clock net (one with a
+register clock pin) is read at both corners on the global-route estimate,
+and one whose worst load reads over 48 ps, the 60 ps limit less the 20%
+slew margin, is split the same way, for up to three passes, with an
+incremental route after each (grt_clock_split.tcl). The placement estimate
+cannot see these misses: in run R28 the leaf net of a page-buffer clock gate
+clone read 30.8 ps there and 95.7 ps at sign-off. Trunk nets are not split
+at this stage.
+
 Every clock net above the leaf drivers is meant for M6 and M7, and the tree
 is sized for M6 wire. Global route keeps those nets on M6 and M7, and a
 branch buffer with a single load is set back 4 um toward the middle of its

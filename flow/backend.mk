@@ -102,6 +102,14 @@ export PRC_GRT_SETUP_MARGIN    = 15
 export POST_GLOBAL_ROUTE_TCL   = $(PRC_SCRIPTS)/grt_repair.tcl
 export PRC_GRT_REPAIR_ROUNDS   = 2
 
+# After the repairs, a clock net whose worst load reads over this slew (ps)
+# at either corner on the global-route estimate is cut in two and its driver
+# twinned (grt_clock_split.tcl): the 60 ps clock limit less SLEW_MARGIN.
+# Trial T1's estimate read 94.1 ps at the leaf net that sign-off of R28 read
+# at 95.7 ps, so the estimate is taken at its word.
+export PRC_GRT_CLOCK_SPLIT_SLEW   = 48
+export PRC_GRT_CLOCK_SPLIT_PASSES = 3
+
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------

@@ -141,11 +141,25 @@ R24's misses, are no longer among its worst ten::
 
 The pins over 60 ps lie on leaf nets of page-buffer clock gate clones
 (``u_page_buffer/macro_clk_clone_26``, 21 loads, driven by an ICGx8DC). The
-split reads every clock net with the clock wire on M6, as the tree is sized,
-but the leaf nets are routed on M2 to M4. It read this net under 43 ps,
-while T1's global-route estimate read 94.1 ps at SS. Reading the leaf nets
-with the signal layers' RC is the next change. It was not run, since a run
-from the tree stage to sign-off takes about two and a half hours.
+placement estimate gives leaf nets (nets with a register clock pin) the
+signal wire values already, as OpenROAD's estimate takes the clock values
+only for clock nets without one. On R28's tree (rebuilt at 8 threads from
+a clean clone of 93cc46c to the tree stage) it read this net at 30.8 ps, a
+first global route of the same tree (grt_layers.tcl, no repair) at 50.2
+ps, and T1's estimate after the repair rounds at 94.1 ps. The growth comes
+at global route and in its repair rounds, so no setting of the tree
+stage's read can see it.
+
+Scratch check S1 (outside make, on that global route) ran
+``grt_clock_split.tcl`` with a target of 45 ps: 7 leaf nets over it (57.0
+ps at ``u_host_write/port_clk_clone_19`` at worst), 7 twins, none over 45
+ps in the second pass; ``macro_clk_clone_26`` then read 16.9 ps in the
+same session and 16.8 ps in a fresh session on a new global route of the
+written database, so the in-session reading after these odb edits is not
+stale. A first version that read trunk nets too split the root net and
+left the clk port net at 136.5 ps, so only leaf nets are split. The flow
+now runs the split after the last global-route repair at 48 ps (the 60 ps
+limit less the 20% slew margin). No build has run it.
 
 Figures
 =======

@@ -171,6 +171,15 @@ if {[prc_buffer_registers last_round $register_target] > 0} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock nets over the clock slew target on this estimate
+# ----------------------------------------------------------------------------
+
+# Leaf clock nets are split here, after the last placement change, where the
+# estimate follows the route (grt_clock_split.tcl).
+source $::env(PRC_SCRIPTS)/grt_clock_split.tcl
+prc_grt_figures "clock nets split"
+
+# ----------------------------------------------------------------------------
 # Trunk nets off M6 and M7
 # ----------------------------------------------------------------------------
 

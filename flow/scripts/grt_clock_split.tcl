@@ -1,0 +1,160 @@
+# ============================================================================
+# grt_clock_split.tcl           Leaf clock nets split on the global route
+# ============================================================================
+
+# Sourced by grt_repair.tcl after the last repair and its incremental route.
+# The tree stage splits clock nets on the placement estimate, where a leaf
+# net (one with a register clock pin) takes the signal wire values. In run
+# R28 the leaf net u_page_buffer/macro_clk_clone_26 (an ICGx8DC clone, 21
+# registers) read 30.8 ps there, 50.2 ps on a first global route of the same
+# tree and 95.7 ps at SS on the routed extraction. The global-route estimate
+# after the repair rounds (trial T1) had read 94.1 ps, so the miss is seen
+# at this stage and not before it.
+#
+# A leaf clock net whose worst load reads over PRC_GRT_CLOCK_SPLIT_SLEW at either
+# corner on the global-route estimate is cut in two by location. Its driver
+# (a leaf buffer or a clock gate clone) gets a twin of the same cell on the
+# same input nets, which drives the second half, so every register keeps its
+# depth in the tree. The edits are odb edits, as in the tree stage's split.
+# Up to PRC_GRT_CLOCK_SPLIT_PASSES passes run; a net still over the
+# target after the last one is listed, and the clock-tree report and
+# sign-off judge it.
+
+source $::env(PRC_SCRIPTS)/clock_trunk_nets.tcl
+
+proc prc_split_worst_load {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+
+proc prc_split_point {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+}
+
+proc prc_split_span {items} {
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# Two halves of equal count, cut across x or y, whichever leaves the smaller
+# width plus height
+proc prc_split_halves {items} {
+    set cut  [expr {[llength $items] / 2}]
+    set best ""
+    foreach axis {0 1} {
+        set sorted [lsort -integer -index $axis $items]
+        set first  [lrange $sorted 0 [expr {$cut - 1}]]
+        set second [lrange $sorted $cut end]
+        set cost   [expr {[prc_split_span $first] + [prc_split_span $second]}]
+        if {$best eq "" || $cost < $best} {
+            set best  $cost
+            set found [list $first $second]
+        }
+    }
+    return $found
+}
+
+proc prc_split_middle {items} {
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    return [list [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}] \
+                 [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]]
+}
+
+proc prc_split_place {inst point} {
+    set master [$inst getMaster]
+    $inst setLocation [expr {[lindex $point 0] - [$master getWidth] / 2}] \
+                      [expr {[lindex $point 1] - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+}
+
+# Leaf clock nets over the target, worst first: {net slew}. Trunk nets are
+# left to the tree stage's split and to the trunk guides: read here before
+# those guides are set, a scratch route of R28's tree split the root net
+# and left the clk port net at 136.5 ps.
+proc prc_split_over {target} {
+    set block [ord::get_db_block]
+    set over {}
+    foreach net [lindex [prc_clock_nets $block clk] 1] {
+        set slew [prc_split_worst_load $net]
+        if {$slew > $target} { lappend over [list $net $slew] }
+    }
+    return [lsort -real -decreasing -index 1 $over]
+}
+
+proc prc_split_net {net slew label} {
+    set block  [ord::get_db_block]
+    set loads  {}
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        if {[$iterm isInputSignal]} { lappend loads [prc_split_point $iterm] }
+    }
+    if {$driver eq "NULL" || [[$driver getMaster] isBlock] || [llength $loads] < 2} {
+        puts [format "GRT clock split %-44s %5.1f ps, %d loads, left" [$net getName] $slew [llength $loads]]
+        return 0
+    }
+    set master [$driver getMaster]
+    lassign [prc_split_halves $loads] first second
+
+    set name grt_clock_split_$label
+    set twin [odb::dbInst_create $block $master $name]
+    $twin setSourceType TIMING
+    set twin_net [odb::dbNet_create $block ${name}_net]
+    $twin_net setSigType CLOCK
+    foreach iterm [$driver getITerms] {
+        if {[$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+        if {[$iterm isOutputSignal]} {
+            [$twin findITerm [[$iterm getMTerm] getName]] connect $twin_net
+        } else {
+            [$twin findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+    }
+    foreach load $second {
+        set iterm [lindex $load 2]
+        $iterm disconnect
+        $iterm connect $twin_net
+    }
+    prc_split_place $driver [prc_split_middle $first]
+    prc_split_place $twin   [prc_split_middle $second]
+    puts [format "GRT clock split %-44s %5.1f ps, %d loads kept, %d to %s (twin of %s)" \
+        [$net getName] $slew [llength $first] [llength $second] $name [$driver getName]]
+    return 1
+}
+
+set split_target $::env(PRC_GRT_CLOCK_SPLIT_SLEW)
+set split_total  0
+for {set pass 1} {$pass <= $::env(PRC_GRT_CLOCK_SPLIT_PASSES)} {incr pass} {
+    estimate_parasitics -global_routing
+    set over [prc_split_over $split_target]
+    puts [format "GRT clock split pass %d: %d clock nets over %.1f ps" $pass [llength $over] $split_target]
+    if {![llength $over]} break
+    # The router's incremental mode records the nets that the edits touch
+    # from its start, so the edits come after it.
+    global_route -start_incremental -allow_congestion
+    set count 0
+    foreach entry $over {
+        incr count [prc_split_net {*}$entry ${pass}_$count]
+    }
+    incr split_total $count
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental -allow_congestion \
+        -congestion_report_file $::env(REPORTS_DIR)/congestion_clock_split_$pass.rpt
+    if {!$count} break
+}
+estimate_parasitics -global_routing
+set over [prc_split_over $split_target]
+foreach entry $over {
+    puts [format "GRT clock split: %-44s still %5.1f ps" [[lindex $entry 0] getName] [lindex $entry 1]]
+}
+puts [format "GRT clock split: %d twins, %d clock nets over %.1f ps after them" \
+    $split_total [llength $over] $split_target]

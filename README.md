@@ -80,11 +80,14 @@ Open, in `signoff/pending`:
 * clock slew (`prc:clocks:slew/*` and `own:clock-tree-report:slew`): 11
   register clock pins over 60 ps at TT, 95.7 ps at SS at worst, on leaf
   nets of page-buffer clock gate clones (`u_page_buffer/macro_clk_clone_26`
-  and others). The tree stage's split reads every clock net with the clock
-  wire estimated on M6, where leaf nets are routed on M2 to M4, so it read
-  this net under 43 ps while trial T1's global-route estimate read 94.1 ps.
-  Reading leaf nets with the signal layers' RC is the next change; it was
-  not run.
+  and others). The placement estimate already gives leaf nets the signal
+  wire values; on R28's tree it read this net at 30.8 ps, a first global
+  route of the same tree 50.2 ps, and trial T1's estimate after the repair
+  rounds 94.1 ps, so the miss arises at global route. The flow at HEAD
+  splits leaf clock nets over 48 ps on the global-route estimate after the
+  last repair (`flow/scripts/grt_clock_split.tcl`); on a scratch global
+  route of R28's tree it twinned 7 leaf drivers and read this net at 16.8
+  ps, but no build has run it, so R28's figures stand.
 * data slew (`prc:electrical:slew/*`): the two clock pins above at SS, and
   at FF two loads of one BUFx24 on `u_encoder/net25936` (22 loads, 92.3
   ps). The tree stage's fanout repair to 24 loads left 5 nets over the
