@@ -33,7 +33,7 @@ ci:
 
 ci-layout:
 	$(MAKE) --no-print-directory -j1 place
-	$(MAKE) --no-print-directory -j3 --output-sync=target signoff-early check-floorplan check-floorplan-bad
+	$(MAKE) --no-print-directory -j3 --output-sync=target signoff-early check-floorplan check-floorplan-bad check-v1-corners-bad
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/function

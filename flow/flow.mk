@@ -78,7 +78,7 @@ PRC_ROUTE_IN     = $(PRC_STAMPS)/grt.sha
 PRC_ECO_IN       = $(PRC_STAMPS)/route.sha $(PRC_REPO)/constraints/prc_func.sdc \
                    $(PRC_FLOW_SRC)/eco_markers.txt \
                    $(addprefix $(PRC_FLOW_SRC)/scripts/,route_extract.tcl route_net_eco.tcl route_vt_eco.tcl \
-                     eco_common.tcl grt_layers.tcl layer_rc.tcl)
+                     eco_common.tcl eco_cut_corners.tcl grt_layers.tcl layer_rc.tcl)
 PRC_FINAL_IN     = $(PRC_STAMPS)/eco.sha $(PRC_FLOW_SRC)/backend.mk \
                    $(addprefix $(PRC_FLOW_SRC)/scripts/,final_setup.tcl final_layer_rc.tcl final_obstructions.tcl final_figures.tcl)
 
@@ -176,7 +176,7 @@ ifeq ($(PRC_ECO_REPAIR),1)
 	done
 	@test -s $(PRC_RESULTS)/5_2_net.odb || { echo "FAIL: route_net_eco.tcl wrote no database"; exit 1; }
 	@cat $(PRC_RESULTS)/5_2_net_access.txt 2>/dev/null | sed 's/^/ECO access net /' || true
-	@grep '^ECO \(net start\|resize\|marker\|router markers\|reroute\)\|^ECO:' $(PRC_LOGS)/5_2_net_eco.log
+	@grep '^ECO \(net start\|resize\|marker\|router markers\|reroute\|V1 corner\)\|^ECO:' $(PRC_LOGS)/5_2_net_eco.log
 	$(PRC_ORFS) run RUN_SCRIPT=$(PRC_FLOW_SRC)/scripts/route_extract.tcl RUN_LOG_NAME_STEM=5_2_net_extract PRC_EXTRACT_STEM=5_2_net
 	@test -s $(PRC_RESULTS)/5_2_net.spef || { echo "FAIL: route_extract.tcl wrote no extraction of 5_2_net.odb"; exit 1; }
 	$(PRC_ORFS) run RUN_SCRIPT=$(PRC_FLOW_SRC)/scripts/route_vt_eco.tcl RUN_LOG_NAME_STEM=5_2_eco
@@ -198,6 +198,21 @@ check-eco-markers-bad:
 	grep -q "^FAIL: ECO: unparsed marker line '46.762 54.711 M2.S.1 R16'$$" $(PRC_WORK)/checks/eco_markers_bad.log
 	! grep -q '^read_db' $(PRC_WORK)/checks/eco_markers_bad.log
 	@echo "check-eco-markers-bad: the ECO refused the metal rule as expected"
+
+# The net ECO's V1 corner finder (eco_cut_corners.tcl) on the probes of
+# tests/cases/v1_corners_bad, in an empty block of the kit's technology: it
+# must list the four pairs under 23 nm (two router vias, a via beside a
+# flop's cut, in R0 and in MX) and neither the grid's diagonal (25.5 nm)
+# nor two vias one above the other. Needs no build.
+check-v1-corners-bad:
+	@mkdir -p $(PRC_WORK)/checks
+	env FLOW_HOME=$(FLOW_HOME) PRC_V1_PROBES=$(PRC_REPO)/tests/cases/v1_corners_bad/probes.txt \
+	    $(PRC_OPENROAD) $(PRC_FLOW_SRC)/scripts/eco_cut_corners_bad.tcl > $(PRC_WORK)/checks/v1_corners_bad.log 2>&1 \
+	    || { tail -5 $(PRC_WORK)/checks/v1_corners_bad.log; echo "FAIL: check-v1-corners-bad: the probe run stopped"; exit 1; }
+	@grep '^v1-corners\|^FAIL' $(PRC_WORK)/checks/v1_corners_bad.log || true
+	! grep -q '^FAIL' $(PRC_WORK)/checks/v1_corners_bad.log
+	grep -q '^v1-corners: the 4 expected pairs listed, and no other$$' $(PRC_WORK)/checks/v1_corners_bad.log
+	@echo "check-v1-corners-bad: the finder listed the four probe pairs under 23 nm and no other"
 
 # The ECO stages' other stops (a cell moved, added or removed; a clock net
 # to route again; a net left unrouted; a router marker or no router report;
@@ -254,7 +269,7 @@ $(PRC_RESULTS)/6_final.gds: $(PRC_STAMPS)/final.sha $(PRC_RESULTS)/5_route.odb
 	$(PRC_ORFS) do-finish
 	$(PRC_ORFS) do-gds
 
-.PHONY: synth floorplan place cts grt route final check-eco-markers-bad check-eco-stops-bad check-trunk-guides-bad
+.PHONY: synth floorplan place cts grt route final check-eco-markers-bad check-eco-stops-bad check-trunk-guides-bad check-v1-corners-bad
 synth: $(PRC_RESULTS)/1_synth.odb
 floorplan: $(PRC_RESULTS)/2_floorplan.odb
 place: $(PRC_RESULTS)/3_place.odb

@@ -13,8 +13,11 @@
 #    on this extraction (a new route of the net may differ), else the one
 #    with the least slew;
 # 2  markers: at each sign-off DRC marker of a cut rule listed in
-#    PRC_ECO_MARKERS (x and y in um, rule, run), the cell under the router's
-#    via is shifted along its row by an odd number of sites;
+#    PRC_ECO_MARKERS (x and y in um, rule, run), and at each router via of a
+#    pair of V1 cuts that stand under 23 nm corner to corner anywhere in the
+#    database (eco_cut_corners.tcl), the cell under the router's via is
+#    shifted along its row by an odd number of sites; the pairs left after
+#    the route are listed in the log;
 # 3  the resized cells are legalised with every other cell locked, and the
 #    wires of every net on a resized cell of a new outline, a moved cell or a
 #    shifted cell are taken off;
@@ -323,6 +326,25 @@ proc eco_row_free {inst x} {
     return 1
 }
 
+# V1 cuts corner to corner under 23 nm (eco_cut_corners.tcl), found over
+# the whole database: each pair with a router via is one more marker, at
+# that via, so that the cell under the via is shifted like a listed one.
+source $::env(PRC_SCRIPTS)/eco_cut_corners.tcl
+set v1_limit [expr {int(round(0.023 * $dbu))}]
+set v1_pairs [eco_v1_corner_pairs [eco_v1_cuts] $v1_limit]
+puts "ECO V1 corner pairs under 23 nm before the route: [llength $v1_pairs]"
+foreach pair $v1_pairs {
+    set routed [lsearch -inline -index 4 [lrange $pair 1 2] route]
+    if {$routed eq ""} {
+        puts "ECO V1 corner pair without a router via, left: [eco_v1_pair_text $pair $dbu]"
+        continue
+    }
+    lassign $routed x0 y0 x1 y1
+    lappend markers [list [format %.4f [expr {($x0 + $x1) / 2.0 / $dbu}]] \
+                          [format %.4f [expr {($y0 + $y1) / 2.0 / $dbu}]] V1.S.2 1]
+    puts "ECO V1 corner pair [eco_v1_pair_text $pair $dbu]"
+}
+
 set shifted [dict create]
 set marker_nets [dict create]
 set reach [expr {int(0.05 * $dbu)}]
@@ -539,5 +561,10 @@ foreach message [list [eco_routed_check] [eco_router_check $drc_report]] {
     }
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
+
+# V1 corner pairs after the route; sign-off's DRC judges those left
+set v1_left [eco_v1_corner_pairs [eco_v1_cuts] $v1_limit]
+puts "ECO V1 corner pairs under 23 nm after the route: [llength $v1_left]"
+foreach pair $v1_left { puts "ECO V1 corner pair left [eco_v1_pair_text $pair $dbu]" }
 
 orfs_write_db $::env(RESULTS_DIR)/5_2_net.odb

@@ -148,7 +148,11 @@ draws sign-off's static drop as a picture. The post-route repair has two
 stages on the routed database, each on a fresh extraction: the first
 resizes the drivers of data pins over the slew limit and shifts the cell
 under the router's via at each sign-off cut marker listed in
-`flow/eco_markers.txt`, then routes only those cells' nets again by
+`flow/eco_markers.txt` and at each router via of a pair of V1 cuts under
+23 nm corner to corner (the kit's V1.S.2 to V1.S.4, which the router's
+18 nm rule for V1 does not model; `flow/scripts/eco_cut_corners.tcl` finds
+them over the whole database and lists those left after the route), then
+routes only those cells' nets again by
 incremental global and detailed route, with the nets at the markers that
 detailed routing left; a register takes only a flavour of its own outline
 and stays in place, so that its clock net is not routed again
@@ -156,7 +160,10 @@ and stays in place, so that its clock net is not routed again
 the second swaps cells between their L, R and SL flavours, which moves no
 cell and no wire (`flow/scripts/route_vt_eco.tcl`). `PRC_ECO_REPAIR=0` skips
 both. `make check-eco-markers-bad` shows the marker list refused on a
-rule that the stage does not repair, and `make check-eco-stops-bad` feeds
+rule that the stage does not repair, `make check-v1-corners-bad` runs the
+V1 corner finder on probes in an empty block (four pairs under 23 nm must
+be listed, and neither the routing grid's diagonal nor two vias in line),
+and `make check-eco-stops-bad` feeds
 the stages' other stops (a cell moved, added or removed, a clock net to
 route again, a net left unrouted, a router marker or no router report, a
 swap that is not a flavour) bad copies of the ECO's output database in
