@@ -369,11 +369,16 @@ foreach marker $markers {
             if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
         }
     }
+    # The nearest such via on a cell's pin; for a pair found by
+    # eco_cut_corners.tcl the point is that pair's router via itself
     set target ""
+    set nearest ""
     dict for {name net} $nets {
         foreach via [eco_net_vias $net] {
             lassign $via vx vy bottom
             if {$bottom ne $layer || abs($vx - $x) > $reach || abs($vy - $y) > $reach} continue
+            set distance [expr {hypot($vx - $x, $vy - $y)}]
+            if {$nearest ne "" && $distance >= $nearest} continue
             # The cell whose pin the via lands on
             foreach iterm [$net getITerms] {
                 set inst [$iterm getInst]
@@ -381,6 +386,7 @@ foreach marker $markers {
                 set box [$inst getBBox]
                 if {$vx >= [$box xMin] && $vx <= [$box xMax] && $vy >= [$box yMin] && $vy <= [$box yMax]} {
                     set target [list $inst $net $vx $vy]
+                    set nearest $distance
                 }
             }
         }
