@@ -16,7 +16,8 @@
 #    PRC_ECO_MARKERS (x and y in um, rule, run), and at each router via of a
 #    pair of V1 cuts that stand under 23 nm corner to corner anywhere in the
 #    database (eco_cut_corners.tcl), the cell under the router's via is
-#    shifted along its row by an odd number of sites; the pairs left after
+#    shifted along its row by an odd number of sites, or mirrored in place
+#    where its row has no room within 15 sites; the pairs left after
 #    the route are listed in the log;
 # 3  the resized cells are legalised with every other cell locked, and the
 #    wires of every net on a resized cell of a new outline, a moved cell or a
@@ -398,7 +399,7 @@ foreach marker $markers {
     lassign $target inst net vx vy
     lassign [$inst getLocation] ix iy
     set placed ""
-    foreach step {1 -1 3 -3 5 -5 7 -7} {
+    foreach step {1 -1 3 -3 5 -5 7 -7 9 -9 11 -11 13 -13 15 -15} {
         set nx [expr {$ix + $step * $site}]
         if {[eco_row_free $inst $nx]} {
             set placed $nx
@@ -406,8 +407,22 @@ foreach marker $markers {
         }
     }
     if {$placed eq ""} {
-        puts "FAIL: ECO: marker $rule at ($mx, $my): no free place for [$inst getName] within 7 sites"
-        exit 1
+        # A full row: the cell is mirrored about its own vertical axis in
+        # place (the site and the cells are symmetric in Y), which moves its
+        # pins, and with them the router's access points
+        set flipped [dict get {R0 MY MY R0 MX R180 R180 MX} [$inst getOrient]]
+        set old_orient [$inst getOrient]
+        $inst setOrient $flipped
+        $inst setLocation $ix $iy
+        dict set shifted [$inst getName] [$inst getPlacementStatus]
+        foreach iterm [$inst getITerms] {
+            set other [$iterm getNet]
+            if {$other ne "NULL" && [$other getSigType] ni {POWER GROUND}} { dict set marker_nets [$other getName] $other }
+        }
+        puts [format "ECO marker %s at (%s, %s): router via of %s at (%.3f, %.3f) on %s (%s), no free place within 15 sites, mirrored %s -> %s in place" \
+            $rule $mx $my [$net getName] [expr {$vx / double($dbu)}] [expr {$vy / double($dbu)}] \
+            [$inst getName] [[$inst getMaster] getName] $old_orient $flipped]
+        continue
     }
     $inst setLocation $placed $iy
     dict set shifted [$inst getName] [$inst getPlacementStatus]
