@@ -175,7 +175,7 @@ pin as well.
 2.2 Insertion delay
 -------------------
 
-The insertion delay of run R28 was measured by ``make clock-tree-report``
+The insertion delay of run R30 was measured by ``make clock-tree-report``
 on the final database and its extraction, one corner in each session, as
 below. The spread at the port registers covers the registers that a port
 reaches or is reached from.
@@ -183,10 +183,10 @@ reaches or is reached from.
 =================================  ==========================  ==========================
 Figure, ps                         SS, aged                    FF
 =================================  ==========================  ==========================
-shortest insertion delay           284.5                       173.3
-longest insertion delay            350.3                       221.9
-mean arrival at the registers      310.8                       187.8
-spread at the port registers       46.6                        25.2
+shortest insertion delay           285.1                       172.9
+longest insertion delay            335.8                       207.9
+mean arrival at the registers      311.4                       188.3
+spread at the port registers       46.2                        24.9
 =================================  ==========================  ==========================
 
 The port budgets of section 4 count from the mean arrival at the registers,
@@ -327,7 +327,7 @@ inverts at each stage, and an inverter that repair put into a scan link
 inverts it once more. The polarity of each chain is therefore given below
 with its length.
 
-Run R28 has 11,031 scan flops, in the chains below. Lengths and polarities
+Run R30 has 11,031 scan flops, in the chains below. Lengths and polarities
 (true or inverted) were traced on its final netlist by ``make
 scan-shift-final``.
 
@@ -401,17 +401,17 @@ them, so the drop in the chip's grid and bumps above them comes on top.
 6.3 Power and drop
 ------------------
 
-Sign-off's ``power`` and ``ir`` checks of run R28 give the figures below,
+Sign-off's ``power`` and ``ir`` checks of run R30 give the figures below,
 with the workload ``test=workload``, seed 1 (8 pages at full rate).
 
 =======================================  =======
-Figure                                   Run R28
+Figure                                   Run R30
 =======================================  =======
-power at the workload, mW                63.1
+power at the workload, mW                63.2
 of which in the macros, mW               43.1
-static drop, worst rail, mV              12.3
-static drop, worst rail, % of the rail   1.75
-share of the 2.5% limit, %               70
+static drop, worst rail, mV              12.8
+static drop, worst rail, % of the rail   1.83
+share of the 2.5% limit, %               73
 =======================================  =======
 
 The macro power is the specification's macro power (19.8 mW in all) added to
@@ -464,25 +464,21 @@ results::
 8. Open items
 =============
 
-The block is not signed off. Sign-off of run R28 ends in SIGNOFF FAIL, and
-the rows below stand in ``signoff/pending``, two of them under the
-project's own keys, outside sign-off.
+Sign-off of run R30 ends in SIGNOFF PASS. Two of the project's own reports,
+outside sign-off, fail, and stand in ``signoff/pending`` under the
+project's own keys.
 
 =====================================  ==============================  ==========================================
-Row                                    Subject                         Run R28
+Row                                    Subject                         Run R30
 =====================================  ==============================  ==========================================
-``prc:clocks:slew/*``                  clock slew at TT, 60 ps         86.7 ps, 11 register clock pins over, on
-                                                                       leaf nets of page-buffer clock gate clones
-``prc:electrical:slew/*``              data slew, 90 ps                2 pins at SS (95.7 ps, clock pins of
-                                                                       ``u_page_buffer/macro_line[347]`` and
-                                                                       ``[338]``), 2 at FF (92.3 ps at
-                                                                       ``u_encoder/place25936/A``)
-``own:clock-tree-report:slew``         slew at every tree pin, 60 ps   95.7 ps at SS, 83.1 ps at FF at
-                                                                       ``u_page_buffer/macro_line[347]``'s clock
-                                                                       pin
-``own:clock-trunk-report:below-M6``    trunk wire on M6 and M7         95.3% of 4,579 um, 213 um below M6
+``own:clock-tree-report:slew``         slew at every tree pin, 60 ps   68.9 ps at SS (57.5 ps at FF) at
+                                                                       ``clock_leaf_144/A``, and 68.7 ps at SS
+                                                                       at a clock gate clone's clock pin, both
+                                                                       on ``clock_branch_14_7_net``
+``own:clock-trunk-report:below-M6``    trunk wire on M6 and M7         95.4% of 4,626 um, 211 um below M6
 =====================================  ==============================  ==========================================
 
 Sign-off judges clock slew at the register pins at TT, where the worst is
-86.7 ps. The slew misses lie inside the block, and the input and output
-transitions at the ports meet the limit.
+38.6 ps. The slew misses of the project's report lie inside the block, on
+one branch net of the tree, and the input and output transitions at the
+ports meet the limit.

@@ -625,7 +625,7 @@ the macro blocks as a tap is. The net above, which the twin loads, is read
 again in the next pass, for up to four passes, so every sink keeps its
 depth. The target is the 60 ps limit over 1.37, the largest ratio of the
 routed extraction to this estimate at a tree pin in run R24. The counts in the
-table above are those before the split. In run R28 the split added nine
+table above are those before the split. In runs R28 to R30 the split added nine
 twins: three trunk buffers, one half buffer, two taps and three leaf
 buffers.
 
@@ -634,9 +634,11 @@ register clock pin) is read at both corners on the global-route estimate,
 and one whose worst load reads over 48 ps, the 60 ps limit less the 20%
 slew margin, is split the same way, for up to three passes, with an
 incremental route after each (grt_clock_split.tcl). The placement estimate
-cannot see these misses: in run R28 the leaf net of a page-buffer clock gate
-clone read 30.8 ps there and 95.7 ps at sign-off. Trunk nets are not split
-at this stage.
+cannot see these misses: the leaf net of a page-buffer clock gate clone
+read 30.8 ps there on the tree of runs R28 and R29 (the same tree stage),
+and in R29 94.1 ps on the global-route estimate before the split, which twinned seven leaf drivers and left no leaf net over 48 ps.
+Trunk and branch nets are not split at this stage; in run R30 a branch net
+read 68.9 ps at SS on the extraction, at ``clock_leaf_144/A``.
 
 Every clock net above the leaf drivers is meant for M6 and M7, and the tree
 is sized for M6 wire. Global route keeps those nets on M6 and M7, and a

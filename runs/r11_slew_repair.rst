@@ -159,7 +159,8 @@ written database, so the in-session reading after these odb edits is not
 stale. A first version that read trunk nets too split the root net and
 left the clk port net at 136.5 ps, so only leaf nets are split. The flow
 now runs the split after the last global-route repair at 48 ps (the 60 ps
-limit less the 20% slew margin). No build has run it.
+limit less the 20% slew margin). Runs R29 and R30 (record r12) are
+the builds with it.
 
 Figures
 =======

@@ -52,6 +52,8 @@ R26   global rte   1ef691a   +12.7****  n/r      n/r       0         n/a    n/r 
 T1    global rte   1ef691a   +1.1****   n/r      n/r       0         n/a    n/r         n/r      r11_slew_repair
 R27   global rte   1ef691a   n/r        n/r      n/r       n/r       n/a    n/r         n/r      r11_slew_repair
 R28   GDS          1ef691a   +15.2      0        +8.4      0         0      11,028      78,304   r11_slew_repair
+R29   GDS          1ef691a   n/r        n/r      n/r       0         1      n/r         n/r      r12_v1_corners
+R30   GDS          1ef691a   +16.2      0        +5.6      0         0      11,032      78,311   r12_v1_corners
 ====  ===========  ========  =========  =======  ========  ========  =====  ==========  =======  ====================
 
 Hold is the worst slack at FF in ps. DRC counts the router's violations; two
@@ -92,7 +94,12 @@ detailed routing once its global route had repeated R24's. T1 takes R26's
 placement through the tree stage and global route with the slew fixes, and
 R27 is a clean build of commit 3a738e8, stopped at global route. R28 is a
 clean build of commit c6bec9d from an empty build folder, with sign-off's
-figures; its sign-off failed on clock and data slew. Four
+figures; its sign-off failed on clock and data slew. R29 is a clean
+build of commit 8ecfc94, the first with the global-route split of leaf
+clock nets; only sign-off's drc was run on it, which found one V1.S.2
+marker. R30 takes R29's routed database through the ECO and final stages of
+commit 13d09c8, which mend V1 cut pairs under 23 nm, with sign-off's
+figures. Four
 asterisks mark the flow's global-route estimate after its last repair.
 Three asterisks mark the
 flow's own figure on the extracted route, with both corners in one session. Area at placement counts standard cells and macros. An asterisk marks the

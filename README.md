@@ -8,55 +8,57 @@ greedily, and streams the page out recompressed on a 256-bit egress. It is
 built flat in ASAP7 for 1.1 GHz at SS, 0.63 V, 100 C with the ten-year aging
 derate, with 19 kit SRAM macros on an L-shaped outline.
 
-![Routed layout, run R28: lanes blue, selection orange, page buffer green, host write purple, encoder brown, egress pink, candidates cyan, ingress olive, macros grey](runs/prc_routed.png)
+![Routed layout, run R30: lanes blue, selection orange, page buffer green, host write purple, encoder brown, egress pink, candidates cyan, ingress olive, macros grey](runs/prc_routed.png)
 
-The design is **not signed off**. Run R28 is one clean build of commit
-c6bec9d from an empty build folder (`make` at 8 threads), with the RTL of
-commit 1ef691a. Its `signoff run signoff/prc.toml --record` (what `make
-signoff` runs) ended in SIGNOFF FAIL: setup and hold are met at every
-corner and `design` passes with the bench's twelve runs, but `clocks`
-fails on 11 register clock pins over 60 ps at TT (86.7 ps), and
-`electrical` finds data slew over 90 ps on 2 pins at SS (95.7 ps, two of
-those clock pins, judged there against the data limit) and 2 pins at FF
-(92.3 ps). Two of the project's own reports fail: the clock-tree report
-(95.7 ps at SS at `u_page_buffer/macro_line[347]`'s clock pin) and the
-clock-trunk report (95.3% of the trunk wire on M6 and M7). All four stand
-in `signoff/pending`. Timing through the macros, power and drop rest on the
-macros' typical-only Liberty and are estimates.
+Run R30 is **signed off** by the project's sign-off command:
+`signoff run signoff/prc.toml --record` (what `make signoff` runs) ended in
+SIGNOFF PASS, 27 checks passed, none pending. R30 is R29's routed database
+taken through the post-route ECO, the final stage and the views at commit
+13d09c8; R29 is one clean build of commit 8ecfc94 from an empty build folder
+(`make` at 8 threads), with the RTL of commit 1ef691a, whose sign-off DRC
+found one V1.S.2 marker at (99.03, 148.87). The stages before the ECO have
+the same inputs at 13d09c8 as at 8ecfc94 (content stamps), so `make` at
+13d09c8 builds R30. The lock was compared in the checkout (`signoff lock`:
+LOCK PASS), since the run's clone had no lock beside it. Two of the
+project's own reports, stricter than sign-off, still fail and stand in
+`signoff/pending`: the clock-tree report (68.9 ps at SS at one branch net's
+loads, against 60 ps) and the clock-trunk report (95.4% of the trunk wire on
+M6 and M7). Timing through the macros, power and drop rest on the macros'
+typical-only Liberty and are estimates.
 
-Every figure below comes from R28 (`runs/r11_slew_repair.rst`,
-`runs/signoff.csv`). The commits after c6bec9d change documents only, so
-`make` at the current commit builds R28.
+Every figure below comes from R30 (`runs/r12_v1_corners.rst`,
+`runs/signoff.csv`) unless a row names another run. The commits after
+13d09c8 change documents and `signoff/pending` only.
 
 ## Targets and results
 
 The targets of the specification are listed below against the results of
-R28.
+R30.
 
 | Target | Specification | Result | Source, run and commit |
 |---|---|---|---|
-| Clock at SS, aged | 909 ps | met: +15.2 ps (an estimate where the path meets a macro's typical-only view); +163.6 ps at TT, +225.9 ps at FF | signoff `slack`, R28 |
-| Hold, every corner | no violation | met: +30.4 ps at SS, +17.2 ps at TT, +8.4 ps at FF | signoff `slack`, R28 |
-| Page cycles, 8 lanes | at most 1,300 | 1,157 (`+test=workload +seed=1`) | signoff `bench`, R28 |
-| Cells | about 50,000 planned | 58,166 synthesized; 78,304 placed, without fill and taps | signoff `size`, `placement`, R28 |
-| Outline | die at most 29,860 um2, L with the notch at the northeast | 172.8 x 172.8 um, 29,860 um2 | signoff `goals`, R28 |
-| SLVT share | at most 35% of cells | 21.7% (17,025 of 78,304 cells) | `make check-vt-mix`, R28 |
-| Scan | full scan, 16 chains | 11,031 SDFH flops, chains of 689 and 690 | `make scan-shift-final`, R28 |
-| Clock slew | 60 ps | **missed**: 86.7 ps at TT, 11 of 11,031 register clock pins over 60 ps; in the project's report on the extraction 95.7 ps at SS and 83.1 ps at FF, all on leaf nets of page-buffer clock gate clones | signoff `clocks`, `make clock-tree-report`, R28 |
-| Register skew | as small as the tree allows | 65.7 ps at SS, 48.7 ps at FF on the extraction; port registers 21.8 ps at SS | `make clock-tree-report`, signoff `clocks`, R28 |
-| Page macro clocks | `rclk` and `wclk` within 10 ps | 0.7 ps at most at SS, 0.6 ps at FF | `make check-macro-clock-gap`, R28 |
-| Clock trunk on M6/M7 | all trunk wire | **missed**: 95.3% of 4,579 um of runs, 213 um below M6 | `make clock-trunk-report`, R28 |
-| Max transition | 90 ps data | **missed**: 2 pins at SS (95.7 ps, clock pins of `u_page_buffer/macro_line[347]` and `[338]`), 2 pins at FF (92.3 ps at `u_encoder/place25936/A`) | signoff `electrical`, R28 |
-| Static drop | 2.5% per rail | 1.75% at worst (12.3 mV) | signoff `ir`, R28 |
-| Power | at the workload | 63.1 mW, of which 43.1 mW in the macros | signoff `power`, R28 |
-| Detailed route | no violation | 1 marker after 10 passes, 0 after the ECO router routed its net again | signoff `routing`, R28 |
-| DRC | no marker | none | signoff `drc`, R28 |
-| LVS, equivalence, RTL | pass | pass | signoff, R28 |
-| Bench runs | twelve at most | 12 runs holding all 14 test and seed pairs | signoff `design`, R28 |
-| Gate-level bench | every run on both netlists | 24 of 24 | signoff `gatesim`, R28 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | signoff `mutants`, R28 |
-| Coverage | 90% lines and branches | 100% of lines and branches | signoff `coverage`, R28 |
-| Views | readable, matching flat timing | 4,004 arcs within 0.34 ps (SS) and 0.27 ps (FF) of flat timing | `make views-check`, R28 |
+| Clock at SS, aged | 909 ps | met: +16.2 ps (register to register); +179.7 ps at TT, +235.1 ps at FF | signoff `slack`, R30 |
+| Hold, every corner | no violation | met: +24.4 ps at SS, +13.3 ps at TT, +5.6 ps at FF | signoff `slack`, R30 |
+| Page cycles, 8 lanes | at most 1,300 | 1,157 (`+test=workload +seed=1`) | signoff `bench`, R30 |
+| Cells | about 50,000 planned | 58,166 synthesized; 78,311 placed, without fill and taps | signoff `size`, `placement`, R30 |
+| Outline | die at most 29,860 um2, L with the notch at the northeast | 172.8 x 172.8 um, 29,860 um2 | signoff `goals`, R30 |
+| SLVT share | at most 35% of cells | 21.7% (17,024 of 78,311 cells) | `make check-vt-mix`, R30 |
+| Scan | full scan, 16 chains | 11,031 SDFH flops, chains of 689 and 690 | `make scan-shift-final`, R30 |
+| Clock slew | 60 ps | met at the register clock pins: 38.6 ps at TT, none over 60 ps; **missed** in the project's report on the extraction at two tree pins on one branch net, 68.9 ps at SS at `clock_leaf_144/A` (57.5 ps at FF) | signoff `clocks`, `make clock-tree-report`, R30 |
+| Register skew | as small as the tree allows | 50.7 ps at SS, 35.0 ps at FF on the extraction; port registers 21.8 ps at SS | `make clock-tree-report`, signoff `clocks`, R30 |
+| Page macro clocks | `rclk` and `wclk` within 10 ps | 0.7 ps at most at SS, 0.6 ps at FF | `make check-macro-clock-gap`, R30 |
+| Clock trunk on M6/M7 | all trunk wire | **missed**: 95.4% of 4,626 um of runs, 211 um below M6 | `make clock-trunk-report`, R30 |
+| Max transition | 90 ps data | met: 87.3 ps at SS, 80.0 ps at TT and FF at worst | signoff `electrical`, R30 |
+| Static drop | 2.5% per rail | 1.83% at worst (12.8 mV) | signoff `ir`, R30 |
+| Power | at the workload | 63.2 mW, of which 43.1 mW in the macros | signoff `power`, R30 |
+| Detailed route | no violation | 0 markers after the ECO's route | signoff `routing`, R30 |
+| DRC | no marker | none in sign-off's 65 drawn windows of 324; none in four more draws (`--only drc --seed` 1 to 4, 65 windows each, overlapping); V1 cut pairs under 23 nm over the whole database: 0 after the ECO (4 before) | signoff `drc`, ECO log, R30 |
+| LVS, equivalence, RTL | pass | pass | signoff, R30 |
+| Bench runs | twelve at most | 12 runs holding all 14 test and seed pairs | signoff `design`, R30 |
+| Gate-level bench | every run on both netlists | 24 of 24 | signoff `gatesim`, R30 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | signoff `mutants`, R30 |
+| Coverage | 90% lines and branches | 100% of lines and branches | signoff `coverage`, R30 |
+| Views | readable, matching flat timing | 4,004 arcs within 0.34 ps (SS) and 0.28 ps (FF) of flat timing | `make views-check`, R30 |
 
 ## Closed and open
 
@@ -66,47 +68,42 @@ Closed: the specification and interface (`doc/`), the design review
 ready (1ef691a), the reference model and the self-checking testbench in
 twelve runs (a run may hold several parts, each after a reset), with its
 bound checks, constraints for the `func` and `shift` modes, the floorplan,
-the designed clock tree with its macro taps and the split of tree nets over
-the slew target, the power grid and its feed, repair rounds at global route
-with buffers behind registers over the repair target, detailed routing,
-the post-route ECO, GDS from `make`, the hand-off views and the
-integration notes (`doc/integration.rst`). The tap and trunk pins that
-missed the clock slew in R24 (67.5 ps) and the two data nets that missed
-(100.0 ps at SS behind a register, 96.4 ps at FF on a 52-load net) are
-mended in R28.
+the designed clock tree with its macro taps, the split of tree nets over
+the slew target at the tree stage and of leaf clock nets at global route,
+the power grid and its feed, repair rounds at global route with buffers
+behind registers over the repair target, detailed routing, the post-route
+ECO with its V1 corner repair, GDS from `make`, the hand-off views and the
+integration notes (`doc/integration.rst`). Clock slew at the register pins
+and data slew, which R28 missed, are met in R30, and the V1.S.2 marker of
+R29 (a clean build of 8ecfc94) is mended by the ECO.
 
-Open, in `signoff/pending`:
+Open, in `signoff/pending`, under the project's own keys:
 
-* clock slew (`prc:clocks:slew/*` and `own:clock-tree-report:slew`): 11
-  register clock pins over 60 ps at TT, 95.7 ps at SS at worst, on leaf
-  nets of page-buffer clock gate clones (`u_page_buffer/macro_clk_clone_26`
-  and others). The placement estimate already gives leaf nets the signal
-  wire values; on R28's tree it read this net at 30.8 ps, a first global
-  route of the same tree 50.2 ps, and trial T1's estimate after the repair
-  rounds 94.1 ps, so the miss arises at global route. The flow at HEAD
-  splits leaf clock nets over 48 ps on the global-route estimate after the
-  last repair (`flow/scripts/grt_clock_split.tcl`); on a scratch global
-  route of R28's tree it twinned 7 leaf drivers and read this net at 16.8
-  ps, but no build has run it, so R28's figures stand.
-* data slew (`prc:electrical:slew/*`): the two clock pins above at SS, and
-  at FF two loads of one BUFx24 on `u_encoder/net25936` (22 loads, 92.3
-  ps). The tree stage's fanout repair to 24 loads left 5 nets over the
-  bound (at most 53 loads), which repair_design reports and does not split.
-* the clock-trunk report (`own:clock-trunk-report:below-M6`): 95.3% of the
+* the clock-tree report (`own:clock-tree-report:slew`): 68.9 ps at SS at
+  `clock_leaf_144/A` and 68.7 ps at `u_host_write/u_write_gate/u_cell_clone_23/CLK`,
+  both loads of the branch net `clock_branch_14_7_net`, against 60 ps; 57.5
+  ps at worst at FF. The global-route split takes leaf nets only. R29's
+  final database, before the new ECO, reads the same.
+* the clock-trunk report (`own:clock-trunk-report:below-M6`): 95.4% of the
   trunk runs on M6 and M7, the rest made by the detailed router near pins
   and outside the nets' guides.
 
-Also open or thin: the split reads its slews in a session of its own,
+Also open or thin: sign-off's DRC reads a drawn fifth of the die's 10 um
+windows. The V1 corner finder covers the whole database for the V1 rules
+that the router does not model, and no other rule; five draws of sign-off's
+DRC (seeds 0 to 4) found nothing in R30. The finder skips a pair whose
+router via is not on a cell's pin (none was seen) and only logs a pair left
+after the ECO's route. The split reads its slews in a session of its own,
 because slews read in the tree stage's session after the netlist edits kept
 their first values, for a reason not found. The global-route repair rounds
 allow congestion (GRT-0232 stopped a round otherwise) and leave overflow to
 detailed routing. The net ECO's stops for a missing detailed route report
 and an unknown marker net have not been seen to fire. The ECO's marker
-list holds one marker from run R16, at which R28 has no router via, so it
-changes nothing there. The worst setup path at SS ends at a macro pin,
-where timing is an estimate. The macro gate check and the commit-prediction
-check run in `make -f tb/tb.mk bench` only. In a run of several parts, each
-part after the first starts from the memories that the part before left.
+list holds one marker from run R16, at which R30 has no router via, so it
+changes nothing there. Hold at FF is met by 5.6 ps. The macro gate check
+and the commit-prediction check run in `make -f tb/tb.mk bench` only. In a
+run of several parts, each part after the first starts from the memories
+that the part before left.
 
 ## Building and testing
 
