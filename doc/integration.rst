@@ -464,9 +464,9 @@ results::
 8. Open items
 =============
 
-Sign-off of run R30 ends in SIGNOFF PASS. Two of the project's own reports,
-outside sign-off, fail, and stand in ``signoff/pending`` under the
-project's own keys.
+The block is not signed off. Sign-off of run R30 ends in SIGNOFF PASS, but
+two of the project's own reports, outside sign-off, fail, and stand in
+``signoff/pending`` under the project's own keys.
 
 =====================================  ==============================  ==========================================
 Row                                    Subject                         Run R30

@@ -86,7 +86,12 @@ shifts of up to 7 sites, stopped at ``g_lane[0].u_lane/u_active_gate/u_cell_clon
     ECO V1 corner pairs under 23 nm after the route: 0
 
 The ECO routed 61 nets again (the eight clock nets of the four gates among
-them) and the router left no marker. The listed marker of R16 had no router
+them) and the router left no marker. Run again at commit fcd497a, whose
+only change to the stage's inputs is the comments of
+``flow/eco_markers.txt``, the ECO and final stages wrote the same
+databases byte for byte (``5_2_net.odb``, ``5_2_route.odb``,
+``5_route.odb``, ``6_final.odb``); the GDS streamed from them differs in
+its bytes and was not compared shape by shape. The listed marker of R16 had no router
 via within 50 nm and changed nothing. The net ECO took 16.5 minutes.
 
 Sign-off

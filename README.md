@@ -10,25 +10,28 @@ derate, with 19 kit SRAM macros on an L-shaped outline.
 
 ![Routed layout, run R30: lanes blue, selection orange, page buffer green, host write purple, encoder brown, egress pink, candidates cyan, ingress olive, macros grey](runs/prc_routed.png)
 
-Run R30 is **signed off** by the project's sign-off command:
-`signoff run signoff/prc.toml --record` (what `make signoff` runs) ended in
-SIGNOFF PASS, 27 checks passed, none pending. R30 is R29's routed database
-taken through the post-route ECO, the final stage and the views at commit
-13d09c8; R29 is one clean build of commit 8ecfc94 from an empty build folder
+The design is **not signed off**: the project's sign-off command passes
+run R30, but two of the project's own reports fail, and R30 is not one
+clean build. `signoff run signoff/prc.toml --record` (what `make signoff`
+runs) on R30 ended in SIGNOFF PASS, 27 checks passed, none pending.
+R30 is R29's routed database taken through the post-route ECO, the final
+stage and the views at commit 13d09c8; R29 is one clean build of commit 8ecfc94 from an empty build folder
 (`make` at 8 threads), with the RTL of commit 1ef691a, whose sign-off DRC
 found one V1.S.2 marker at (99.03, 148.87). The stages before the ECO have
 the same inputs at 13d09c8 as at 8ecfc94 (content stamps), so `make` at
 13d09c8 builds R30. The lock was compared in the checkout (`signoff lock`:
-LOCK PASS), since the run's clone had no lock beside it. Two of the
-project's own reports, stricter than sign-off, still fail and stand in
-`signoff/pending`: the clock-tree report (68.9 ps at SS at one branch net's
+LOCK PASS), since the run's clone had no lock beside it. The project's
+own reports that fail, stricter than sign-off, stand in `signoff/pending`: the clock-tree report (68.9 ps at SS at one branch net's
 loads, against 60 ps) and the clock-trunk report (95.4% of the trunk wire on
 M6 and M7). Timing through the macros, power and drop rest on the macros'
 typical-only Liberty and are estimates.
 
 Every figure below comes from R30 (`runs/r12_v1_corners.rst`,
 `runs/signoff.csv`) unless a row names another run. The commits after
-13d09c8 change documents and `signoff/pending` only.
+13d09c8 change documents, `signoff/pending` and comments in
+`flow/eco_markers.txt`, which is an input of the ECO stage: run again at
+commit fcd497a from R29's routed database, the ECO and final stages wrote
+databases byte for byte R30's (`5_2_net.odb` to `6_final.odb`).
 
 ## Targets and results
 
@@ -113,12 +116,12 @@ The test command, which CI runs, is
 
 It calls `make ci`, which runs `signoff run --only lock,design,bench,mutants,coverage`
 beside synthesis and placement, then `signoff run --early` on the placed
-database and the floorplan and scan check with its failing case (SIGNOFF
-PARTIAL, exit 0). From a fresh clone with an empty HOME it passed in 14.2
-minutes at commit c6bec9d with 4 flow threads and 3 sign-off jobs beside an
-8-thread flow run, and in 12.2 minutes at commit 29020cd with the 8 and 7
-that `.ci/run` sets and nothing beside it. The commits after c6bec9d change
-documents only.
+database, the floorplan and scan check with its failing case, and the V1
+corner finder's probes (SIGNOFF PARTIAL, exit 0). From a fresh clone with
+an empty HOME it passed in 10.1 minutes at commit fcd497a with 4 flow
+threads and 3 sign-off jobs beside an 8-thread flow run, and in 12.2
+minutes at commit 29020cd with the 8 and 7 that `.ci/run` sets and nothing
+beside it. The commits after fcd497a change documents only.
 
 The main targets are listed below.
 
